@@ -98,17 +98,17 @@ package tm_pkg;
   localparam int TILE_REGS   = 8;
   localparam int TILE_STATUS = 1;
 
-  localparam int REG_WIN   = 8'h00;
-  localparam int REG_ZL    = 8'h40;
-  localparam int REG_TANL  = 8'h44;
-  localparam int REG_F1    = 8'h00;
-  localparam int REG_F2    = 8'h01;
-  localparam int REG_CA    = 8'h02;
-  localparam int REG_CB    = 8'h03;
-  localparam int REG_CC    = 8'h04;
-  localparam int REG_CHI2  = 8'h05;
-  localparam int REG_SLOPE = 8'h06;
-  localparam int REG_KQ    = 8'h07;
+  localparam int REG_WIN   = 'h00;
+  localparam int REG_ZL    = 'h40;
+  localparam int REG_TANL  = 'h44;
+  localparam int REG_F1    = 'h00;
+  localparam int REG_F2    = 'h01;
+  localparam int REG_CA    = 'h02;
+  localparam int REG_CB    = 'h03;
+  localparam int REG_CC    = 'h04;
+  localparam int REG_CHI2  = 'h05;
+  localparam int REG_SLOPE = 'h06;
+  localparam int REG_KQ    = 'h07;
 
   // Reset values, register 0 in the lowest 16 bits
   localparam logic [TILE_REGS*16-1:0] TILE_RESET = {
