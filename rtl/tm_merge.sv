@@ -1,0 +1,224 @@
+// ============================================================================
+// tm_merge.sv - round-robin merge of the tile results
+// ============================================================================
+
+module tm_merge
+  import tm_pkg::*;
+(
+  input  logic                              clk,
+  input  logic                              rst_n,
+  input  logic                              port_rst_n,
+  input  logic                              scan_en,
+
+  // tile result ports
+  input  logic [TILES-1:0]                  tile_valid,
+  output logic [TILES-1:0]                  tile_ready,
+  input  logic [TILES-1:0][RESULT_W-1:0]    tile_data,
+
+  // result port
+  output logic                              result_valid,
+  input  logic                              result_ready,
+  output logic [RESULT_W-1:0]               result_data
+);
+
+  localparam int OUT_DEPTH = 4;
+
+  // --------------------------------------------------------------------------
+  // Input buffers in the spine, two entries a tile
+  // --------------------------------------------------------------------------
+
+  // Two entries let the ready toward the tile come from a register at full
+  // rate across the long wire.
+  logic [RESULT_W-1:0]   slot0_q [TILES];
+  logic [TILES-1:0][1:0] count_q;
+  logic [TILES-1:0]      accept;
+  logic [TILES-1:0]      take;
+  logic [TILES-1:0][1:0] count_next;
+
+  always_comb begin
+    for (int t = 0; t < TILES; t++) begin
+      accept[t]     = tile_valid[t] & tile_ready[t];
+      count_next[t] = count_q[t] + 2'(accept[t]) - 2'(take[t]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count_q    <= '0;
+      tile_ready <= '0;
+    end else begin
+      for (int t = 0; t < TILES; t++) begin
+        count_q[t]    <= count_next[t];
+        tile_ready[t] <= count_next[t] != 2'd2;
+      end
+    end
+  end
+
+  // Slot 0 is the older entry
+  for (genvar t = 0; t < TILES; t++) begin : g_slot
+    logic                slot0_clk;
+    logic                slot1_clk;
+    logic [RESULT_W-1:0] head_q;
+    logic [RESULT_W-1:0] behind_q;
+
+    tm_clock_gate u_slot0_gate (
+      .clk         (clk),
+      .enable      ((take[t] & (count_q[t] == 2'd2)) | (accept[t] & (count_q[t] == 2'd0 | take[t]))),
+      .test_enable (scan_en),
+      .gated_clk   (slot0_clk)
+    );
+
+    tm_clock_gate u_slot1_gate (
+      .clk         (clk),
+      .enable      (accept[t]),
+      .test_enable (scan_en),
+      .gated_clk   (slot1_clk)
+    );
+
+    always_ff @(posedge slot0_clk) begin
+      head_q <= (count_q[t] == 2'd2) ? behind_q : tile_data[t];
+    end
+
+    always_ff @(posedge slot1_clk) begin
+      behind_q <= tile_data[t];
+    end
+
+    assign slot0_q[t] = head_q;
+  end
+
+  // --------------------------------------------------------------------------
+  // Round-robin choice
+  // --------------------------------------------------------------------------
+
+  logic [TILES-1:0]    waiting;
+  logic [TILES-1:0]    mask_q;
+  logic [TILES-1:0]    masked;
+  logic [TILES-1:0]    grant;
+  logic                room;
+  logic                pick_valid_q;
+  logic [RESULT_W-1:0] pick_data_q;
+  logic [RESULT_W-1:0] pick_data;
+
+  always_comb begin
+    for (int t = 0; t < TILES; t++) begin
+      waiting[t] = count_q[t] != 2'd0;
+    end
+    masked = waiting & mask_q;
+    if (masked != '0) begin
+      grant = masked & (~masked + TILES'(1));
+    end else begin
+      grant = waiting & (~waiting + TILES'(1));
+    end
+    if (!room) begin
+      grant = '0;
+    end
+    take = grant;
+
+    pick_data = '0;
+    for (int t = 0; t < TILES; t++) begin
+      pick_data = pick_data | ({RESULT_W{grant[t]}} & slot0_q[t]);
+    end
+  end
+
+  // Tiles above the last grant come first next time
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mask_q       <= '1;
+      pick_valid_q <= 1'b0;
+    end else begin
+      pick_valid_q <= grant != '0;
+      if (grant != '0) begin
+        mask_q <= ~((grant << 1) - TILES'(1));
+      end
+    end
+  end
+
+  logic pick_clk;
+
+  tm_clock_gate u_pick_gate (
+    .clk         (clk),
+    .enable      (grant != '0),
+    .test_enable (scan_en),
+    .gated_clk   (pick_clk)
+  );
+
+  always_ff @(posedge pick_clk) begin
+    pick_data_q <= pick_data;
+  end
+
+  // --------------------------------------------------------------------------
+  // Output FIFO with the head in the port register
+  // --------------------------------------------------------------------------
+
+  logic [RESULT_W-1:0] fifo [OUT_DEPTH];
+  logic [1:0]          write_ptr_q;
+  logic [1:0]          read_ptr_q;
+  logic [2:0]          fifo_count_q;
+  logic                out_valid_q;
+  logic                out_take;
+  logic                load_out;
+  logic                fifo_push;
+  logic                fifo_pop;
+  logic                bypass;
+
+  assign out_take  = out_valid_q & result_ready;
+  assign load_out  = ~out_valid_q | out_take;
+  assign bypass    = load_out & (fifo_count_q == '0) & pick_valid_q;
+  assign fifo_pop  = load_out & (fifo_count_q != '0);
+  assign fifo_push = pick_valid_q & ~bypass;
+
+  // The pick register may hold one result and the FIFO must take it
+  assign room = (fifo_count_q + 3'(pick_valid_q)) < 3'(OUT_DEPTH);
+
+  for (genvar i = 0; i < OUT_DEPTH; i++) begin : g_fifo
+    logic                fifo_clk;
+    logic [RESULT_W-1:0] entry_q;
+
+    tm_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (fifo_push & (write_ptr_q == 2'(i))),
+      .test_enable (scan_en),
+      .gated_clk   (fifo_clk)
+    );
+
+    always_ff @(posedge fifo_clk) begin
+      entry_q <= pick_data_q;
+    end
+
+    assign fifo[i] = entry_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_ptr_q  <= '0;
+      read_ptr_q   <= '0;
+      fifo_count_q <= '0;
+      out_valid_q  <= 1'b0;
+    end else begin
+      write_ptr_q  <= write_ptr_q + 2'(fifo_push);
+      read_ptr_q   <= read_ptr_q + 2'(fifo_pop);
+      fifo_count_q <= fifo_count_q + 3'(fifo_push) - 3'(fifo_pop);
+      if (load_out) begin
+        out_valid_q <= fifo_pop | bypass;
+      end
+    end
+  end
+
+  logic out_clk;
+
+  tm_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (fifo_pop | bypass),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    result_data <= fifo_pop ? fifo[read_ptr_q] : pick_data_q;
+  end
+
+  // port_rst_n is asserted asynchronously, so no result is offered while the
+  // core is in reset, even before the next clock edge
+  assign result_valid = out_valid_q & port_rst_n;
+
+endmodule
