@@ -7,6 +7,7 @@ module tm_hit_loader
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    port_rst_n,
 
   // hit port
   input  logic                    hit_valid,
@@ -19,6 +20,8 @@ module tm_hit_loader
   output logic                    head_valid,
   output logic                    head_buf,
   output logic [EVENT_W-1:0]      head_event,
+  output logic                    next_valid,
+  output logic [EVENT_W-1:0]      next_event,
   input  logic                    head_release,
   input  logic                    clear,
 
@@ -70,7 +73,7 @@ module tm_hit_loader
 
   // The reset input is asserted asynchronously, so the port refuses beats at
   // once, even before the next clock edge.
-  assign hit_ready = ready_q & rst_n;
+  assign hit_ready = ready_q & port_rst_n;
   assign push      = hit_valid & hit_ready;
   assign pop       = beat_take & (fill_q != 2'd0);
   assign fill_next = fill_q + 2'(push) - 2'(pop);
@@ -444,6 +447,8 @@ module tm_hit_loader
       head_valid       <= 1'b0;
       head_buf         <= 1'b0;
       head_event       <= '0;
+      next_valid       <= 1'b0;
+      next_event       <= '0;
       hit_closed_event <= '1;
       hit_in_event     <= 1'b0;
       hit_overflow     <= 1'b0;
@@ -451,6 +456,8 @@ module tm_hit_loader
       head_valid       <= closed_next[head_next];
       head_buf         <= head_next;
       head_event       <= (close_event && load_buf_q == head_next) ? load_event_q : closed_event_q[head_next];
+      next_valid       <= closed_next[~head_next];
+      next_event       <= (close_event && load_buf_q == ~head_next) ? load_event_q : closed_event_q[~head_next];
       hit_closed_event <= load_event_q;
       hit_in_event     <= open_q;
       hit_overflow     <= overflow_q;
