@@ -313,7 +313,14 @@ Seed intake resumes when the commit returns to the top. Hit loading and the
 result port carry on throughout. Frames behind the commit wait in the input
 FIFO, and ``ring_in_ready`` drops when it is full.
 
-Reads are served at any time.
+Status bit 0 is set while a commit is held at the top node and clears when the
+commit has come back round the ring. A node acts on a commit at its first byte, so a
+commit cut short by a ring reset still commits every node, and its later bytes
+may be missing on ``ring_out``. The node field of a commit is not used.
+
+Reads are served whenever they reach their node. A read queued behind a held
+commit waits with it, so a read of the status during a long seed event returns
+only after the commit has been sent on.
 
 8 TAP
 =====
@@ -477,6 +484,12 @@ resource or their order could matter.
        matched against the stored hits.
    * - BIST status read during a run
      - running reads 1 and done 0. The other fields are valid once done is 1.
+       running is also 1 while the core drains before the run, and status bit 3
+       of the top node is 1 only while the BIST owns the SRAMs.
+   * - BIST request during a run or its drain
+     - BIST_CTRL gives a one-tck pulse. A request that arrives while a run or its
+       drain is in progress has no effect. done and fail clear when a run
+       starts. A TAP reset never starts a run.
 
 11 Resets at the ports
 ======================

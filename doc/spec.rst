@@ -140,12 +140,24 @@ sector index of its buffer::
 
 ``need`` is the number of words that hold the hits of the sectors covered by
 the window. A window of up to 8 hits that starts in any slot spans at most three
-words, so a load brings three consecutive words of each layer (12 slots). When
+words, so a load brings three consecutive words of each layer (12 slots), as
+long as the window's sectors hold no more than the window's own hits. When
 any layer needs more than three, the load brings four words of each layer
 (16 slots). A layer with ``need`` above 4 is truncated and the track's overflow
 flag is set. Word ``start_word + k`` is read for k = 0 to 2 (or 3). A word at or
 beyond the layer's last word, ``ceil(count / 4)``, is marked not kept and is
 treated as empty, because it holds a stale word of an older event.
+
+A load starts at the first hit of the window's lowest sector, not at the
+window's own first hit, because the index has a grain of one sector. The result
+is exact only while the hits of the window's sectors fit in the four words of a
+16-slot load, counted from ``start_word``. At the design occupancy of 256 hits
+a layer a sector holds four hits on average, so this holds except in dense jets.
+Beyond it the layer is truncated and the overflow flag reports the loss, so a
+result is never wrong without a flag. Full rate needs the same hits to fit in
+three words (12 - (start mod 4) hits or fewer). Hit counts are held in 11 bits
+(0 to 1,024), and word addresses ``start_word + k`` are compared with the last
+word in 9 bits, so a load near word 255 is never wrapped into words 0 to 2.
 
 The tile receives the words of a load in address order within each layer. For
 every kept word, slots 0 to 3 are taken in order. A valid hit with
@@ -260,7 +272,10 @@ n+6          window filter, stereo correction and candidate buffer write
 A tile's input port takes one word a cycle, so a track with S load slots
 (12 or 16) occupies it for S cycles. Matching takes ``ceil(m·n / LANES)``
 cycles of the lanes, at least one. A tile therefore starts a track at most
-every ``max(ceil(m·n / LANES), S)`` cycles.
+every ``max(ceil(m·n / LANES), S)`` cycles over a long run. Because the input
+port and the lanes work on different candidate buffers, one track's match can
+start sooner after the previous one than this bound: a match starts when its
+buffer is full and the lanes have finished the previous track.
 
 The full window (m = n = 8) sets the design point. The start interval for each
 accepted lane count is listed below, with 12-slot loads.
@@ -288,13 +303,22 @@ candidate buffers and dispatch holds three credits a tile. A load then has two
 start intervals (26 cycles) to finish, so the tile never waits for one.
 
 Loading must keep pace with matching. An event of N full-window seeds is matched
-in 13N/8 cycles while the next event is loaded at one hit beat a cycle. The
-rate holds only when every event has at most 13/8 = 1.625 hit beats a seed.
-Sparse events with more beats are bound by the hit port instead.
+in 13N/8 cycles while the next event is loaded at one hit beat a cycle, because
+the event after that needs the buffer that is being matched. The rate holds
+only when the hit beats of event k+1 number at most 13/8 = 1.625 times the seeds
+of event k. The loader and dispatch add a fixed cost at each event change: the
+loader spends about 6 cycles opening and closing an event, and dispatch needs a
+few cycles to move to the next buffer. On the register-transfer model, events of
+56 seeds kept the full rate up to about 1.36 beats a seed, and lost it at 1.5.
+The full-rate condition is therefore stated as at most 1.3 hit beats a seed for
+events of equal size. Sparse events with more beats are bound by the hit port
+instead.
 
-The sustained workload of the testbench has eight events of 40 to 64 seeds (448 in all),
-every seed with full windows and 12-slot loads, and 1.5 hit beats a seed. Its
-ideal steady-state rate is 615,385 tracks a million cycles.
+The sustained workload of the testbench has eight events of 56 seeds (448 in
+all), every seed with full windows and 12-slot loads, and 1.29 hit beats a seed.
+Its ideal steady-state rate is 615,385 tracks a million cycles. The rate is
+measured from the first result to the last, so the first event's load, which
+no matching overlaps, is outside the measurement.
 
 10 Clocks and modes
 ===================

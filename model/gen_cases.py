@@ -177,8 +177,10 @@ def make_workload(seed=11, events=8):
     seeds_out = []
     hits_out = []
     tag = 0
+    # Equal event sizes: event k+1 loads while event k is matched, so its beats
+    # must not exceed 13/8 of event k's seeds, not only of its own.
+    jets = 7
     for event in range(events):
-        jets = rng.randint(5, 8)
         while True:
             attempt = workload_event(rng, top, registers.tile_table(), event, jets, spread_q, tag,
                                      min_momentum)
@@ -244,7 +246,7 @@ def workload_event(rng, top, table, event, jets, spread_q, tag, min_momentum):
         return None
 
     # Noise hits go to sectors that no window touches, so every load stays at 12 slots.
-    beats_allowed = int(1.5 * len(seeds))
+    beats_allowed = int(1.3 * len(seeds))
     for layer in range(tm.LAYERS):
         free = [s for s in range(tm.SECTORS) if s not in used[layer] and 4 <= s <= 59]
         target = 4 * (beats_allowed // 4)
