@@ -147,25 +147,23 @@ module tm_merge
   end
 
   // --------------------------------------------------------------------------
-  // Output FIFO with the head in the port register
+  // Output FIFO read at the port
   // --------------------------------------------------------------------------
 
+  // result_ready reaches only the read pointer and the count: the port's data
+  // come from the FIFO entries through a mux on the registered read pointer,
+  // so the input budget of result_ready does not meet a wide fan-out.
   logic [RESULT_W-1:0] fifo [OUT_DEPTH];
   logic [1:0]          write_ptr_q;
   logic [1:0]          read_ptr_q;
   logic [2:0]          fifo_count_q;
-  logic                out_valid_q;
-  logic                out_take;
-  logic                load_out;
+  logic                out_valid;
   logic                fifo_push;
   logic                fifo_pop;
-  logic                bypass;
 
-  assign out_take  = out_valid_q & result_ready;
-  assign load_out  = ~out_valid_q | out_take;
-  assign bypass    = load_out & (fifo_count_q == '0) & pick_valid_q;
-  assign fifo_pop  = load_out & (fifo_count_q != '0);
-  assign fifo_push = pick_valid_q & ~bypass;
+  assign out_valid = fifo_count_q != 3'd0;
+  assign fifo_pop  = out_valid & result_ready;
+  assign fifo_push = pick_valid_q;
 
   // The pick register may hold one result and the FIFO must take it
   assign room = (fifo_count_q + 3'(pick_valid_q)) < 3'(OUT_DEPTH);
@@ -193,32 +191,17 @@ module tm_merge
       write_ptr_q  <= '0;
       read_ptr_q   <= '0;
       fifo_count_q <= '0;
-      out_valid_q  <= 1'b0;
     end else begin
       write_ptr_q  <= write_ptr_q + 2'(fifo_push);
       read_ptr_q   <= read_ptr_q + 2'(fifo_pop);
       fifo_count_q <= fifo_count_q + 3'(fifo_push) - 3'(fifo_pop);
-      if (load_out) begin
-        out_valid_q <= fifo_pop | bypass;
-      end
     end
   end
 
-  logic out_clk;
-
-  tm_clock_gate u_out_gate (
-    .clk         (clk),
-    .enable      (fifo_pop | bypass),
-    .test_enable (scan_en),
-    .gated_clk   (out_clk)
-  );
-
-  always_ff @(posedge out_clk) begin
-    result_data <= fifo_pop ? fifo[read_ptr_q] : pick_data_q;
-  end
+  assign result_data = fifo[read_ptr_q];
 
   // port_rst_n is asserted asynchronously, so no result is offered while the
   // core is in reset, even before the next clock edge
-  assign result_valid = out_valid_q & port_rst_n;
+  assign result_valid = out_valid & port_rst_n;
 
 endmodule
