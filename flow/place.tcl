@@ -1,0 +1,53 @@
+# ============================================================================
+# place.tcl - timing-driven placement, repair and legalization
+# ============================================================================
+
+source [file dirname [info script]]/platform.tcl
+read_stage $::env(IN_DB)
+
+set design $::env(DESIGN_NAME)
+set_routing_layers -signal $::env(ROUTING_LAYERS)
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
+write_stage 4_1_global
+
+# ----------------------------------------------------------------------------
+# Ports and electrical repair
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+buffer_ports
+repair_design
+foreach tie [get_lib_cells {TIEHIx1_ASAP7_75t_* TIELOx1_ASAP7_75t_*}] {
+  set pin [expr {[string match TIEHI* [get_name $tie]] ? "H" : "L"}]
+  repair_tie_fanout [get_name $tie]/$pin
+}
+detailed_placement
+write_stage 4_2_repair
+
+# ----------------------------------------------------------------------------
+# Setup repair
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+optimize_mirroring
+check_placement
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+report_design_area
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout}
+write_stage $design
+write_verilog $::env(OUT_DIR)/$design.v

@@ -1,0 +1,21 @@
+# ============================================================================
+# tile_views.tcl - abstract LEF and one corner's Liberty of tm_tile
+# ============================================================================
+#
+# One corner a session: with several loaded, every view would get the slow
+# corner's clock-to-output and hide hold at the top. The flow's mode of the
+# SDC leaves the clock port without a driving cell, which would otherwise be
+# counted into every arc.
+
+source [file dirname [info script]]/platform.tcl
+read_stage $::env(IN_DB)
+
+set design $::env(DESIGN_NAME)
+set corner $::env(CORNER)
+
+estimate_parasitics -placement
+write_timing_model -library_name ${design}_$corner $::env(OUT_DIR)/${design}_$corner.lib
+
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $::env(OUT_DIR)/$design.lef
+}
