@@ -1,3 +1,7 @@
+# ============================================================================
+# tm_core.def - placed top that breaks the floorplan rules
+# ============================================================================
+
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;

@@ -1,3 +1,7 @@
+# ============================================================================
+# tm_tile.def - placed tile that breaks the floorplan rules
+# ============================================================================
+
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;

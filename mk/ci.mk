@@ -1,0 +1,104 @@
+# ============================================================================
+# ci.mk - checks run on every landing
+# ============================================================================
+
+.PHONY: ci ci-steps
+
+CI_DIR    = build/ci
+CI_CHECKS = lock,design,bench
+CI_LEVELS = tm_tile tm_core
+CI_STEPS  = tools lock \
+  $(foreach level,$(CI_LEVELS),sources-$(level)) \
+  $(foreach level,$(CI_LEVELS),early-$(level) floorplan-$(level) chains-$(level)) \
+  floorplan-bad
+
+ci: $(addprefix ci-,$(CI_STEPS))
+
+ci-steps:
+	@echo $(CI_STEPS)
+
+# Runs a step and leaves its verdict in CI_DIR: pass, fail, or open where a
+# row of signoff/pending names the step. $(1) step, $(2) command.
+define ci_step
+	@mkdir -p $(CI_DIR)
+	@rm -f $(CI_DIR)/$(1).result
+	@if $(2) > $(CI_DIR)/$(1).log 2>&1; then \
+	  echo pass > $(CI_DIR)/$(1).result; \
+	elif grep -qs '^$(1)[[:space:]]' signoff/pending; then \
+	  echo open > $(CI_DIR)/$(1).result; \
+	else \
+	  echo fail > $(CI_DIR)/$(1).result; \
+	fi
+	@echo "$(1): $$(cat $(CI_DIR)/$(1).result) (log in $(CI_DIR)/$(1).log)"
+	@grep -qx pass $(CI_DIR)/$(1).result || tail -n 25 $(CI_DIR)/$(1).log
+	@grep -qvx fail $(CI_DIR)/$(1).result
+endef
+
+# ----------------------------------------------------------------------------
+# Tools and lock
+# ----------------------------------------------------------------------------
+
+# The first word of each tool command that tools/tools.mk defines
+CI_TOOL_COMMANDS = $(foreach command,SYNTH PNR SIM EQ,$(firstword \
+  $(foreach word,$($(command)),$(if $(filter env,$(word))$(findstring =,$(word)),,$(word)))))
+
+ci-tools:
+	$(call ci_step,tools,sh -c 'status=0; \
+	  for tool in $(CI_TOOL_COMMANDS) signoff openroad verilator; do \
+	    if command -v $$tool; then :; else echo "$$tool is not installed"; status=1; fi; \
+	  done; \
+	  test -n "$(strip $(CI_TOOL_COMMANDS))" || { echo "tools/tools.mk defines no tool command"; status=1; }; \
+	  exit $$status')
+
+ci-lock:
+	$(call ci_step,lock,signoff lock)
+
+# ----------------------------------------------------------------------------
+# Sources: lock, design and bench of each level
+# ----------------------------------------------------------------------------
+
+ci-sources-%:
+	$(call ci_step,sources-$*,signoff run signoff/$*.toml --only $(CI_CHECKS))
+
+# ----------------------------------------------------------------------------
+# Placed levels: constraints, floorplan and scan chains
+# ----------------------------------------------------------------------------
+
+$(foreach level,$(CI_LEVELS), \
+  $(eval ci-early-$(level) ci-floorplan-$(level) ci-chains-$(level): build/$(level)/place/$(level).def))
+
+ci-early-%:
+	$(call ci_step,early-$*,signoff run signoff/$*.toml --early $<)
+
+# Views that a placed level is read with
+CI_LEFS.tm_tile = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) $(SRAM_LEF)
+CI_LEFS.tm_core = $(CI_LEFS.tm_tile) build/tm_tile/views/tm_tile.lef
+
+# The signal layers that the flow gives the router at each level
+CI_FLOW.tm_tile = $(TILE_PNR)
+CI_FLOW.tm_core = $(CORE_PNR)
+ci_routing_layers = $(patsubst ROUTING_LAYERS=%,%,$(filter ROUTING_LAYERS=%,$(CI_FLOW.$(1))))
+
+CI_OPENROAD = openroad -no_init -no_splash -exit
+
+ci-floorplan-%:
+	$(call ci_step,floorplan-$*,env LEVEL=$* PART=floorplan DEF_FILE=$< LEF_FILES="$(CI_LEFS.$*)" \
+	  ROUTING_LAYERS=$(call ci_routing_layers,$*) $(CI_OPENROAD) scripts/check_floorplan.tcl)
+
+# The top's chains count in the tile's chain lengths, which the tile's step writes
+ci-chains-tm_core: ci-chains-tm_tile
+ci-chains-%:
+	$(call ci_step,chains-$*,env LEVEL=$* PART=chains DEF_FILE=$< LEF_FILES="$(CI_LEFS.$*)" \
+	  CHAIN_FILE=$(CI_DIR)/tm_tile.chains $(CI_OPENROAD) scripts/check_floorplan.tcl)
+
+# The check must fail on hand-written layouts that break the floorplan rules
+CI_BAD = tests/cases/floorplan_bad
+
+ci-floorplan-bad:
+	$(call ci_step,floorplan-bad,sh -c 'for level in tm_tile tm_core; do \
+	  env LEVEL=$$level PART=floorplan DEF_FILE=$(CI_BAD)/$$level.def LEF_FILES="$(CI_LEFS.tm_tile)" \
+	    ROUTING_LAYERS=M2-M8 $(CI_OPENROAD) scripts/check_floorplan.tcl | tee $(CI_DIR)/floorplan-bad.$$level; \
+	done; \
+	grep -qx "tm_tile floorplan: 6 failed" $(CI_DIR)/floorplan-bad.tm_tile && \
+	grep -qx "tm_core floorplan: 10 failed" $(CI_DIR)/floorplan-bad.tm_core')

@@ -1,0 +1,66 @@
+{
+  "top": "tm_core",
+  "files": [
+    "rtl/tm_pkg.sv",
+    "rtl/tm_sram.sv",
+    "rtl/tm_clock_gate.sv",
+    "rtl/tm_sync.sv",
+    "rtl/tm_reset_sync.sv",
+    "rtl/tm_ring_node.sv",
+    "rtl/tm_ring_cdc.sv",
+    "rtl/tm_tap.sv",
+    "rtl/tm_mbist.sv",
+    "rtl/tm_seed_intake.sv",
+    "rtl/tm_extrap.sv",
+    "rtl/tm_sector_index.sv",
+    "rtl/tm_hit_loader.sv",
+    "rtl/tm_dispatch.sv",
+    "rtl/tm_bank.sv",
+    "rtl/tm_xbar.sv",
+    "rtl/tm_merge.sv",
+    "rtl/tm_cand_buf.sv",
+    "rtl/tm_pair_enum.sv",
+    "rtl/tm_fit_lane.sv",
+    "rtl/tm_best_select.sv",
+    "rtl/tm_tile.sv",
+    "rtl/tm_core.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 0.66667, "target_ns": 0.66667},
+    {"port": "ring_clk", "period_ns": 8, "target_ns": 8},
+    {"port": "tck", "period_ns": 20, "target_ns": 20}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "ring_rst_n", "active": "low", "sync": false},
+    {"port": "trst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "tm_core_tb",
+    "files": ["tb/models/*.sv", "tb/tm_tb_pkg.sv", "tb/tm_tb_ring.sv", "tb/tm_tb_tap.sv", "tb/tm_core_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "plusargs": [
+      "+test=workload",
+      "+test=mixed",
+      "+test=events",
+      "+test=reset_core",
+      "+test=reset_ring",
+      "+test=reset_tap",
+      "+test=reset_all",
+      "+test=random_start",
+      "+test=commit",
+      "+test=tap",
+      "+test=bist_midstream",
+      "+test=small"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/tm_model.py",
+  "macros": ["fakeram_256x128", "tm_tile"],
+  "platform": "asap7",
+  "flow": {"config": "Makefile", "sdc": ["constraints/tm_core.sdc"]},
+  "goal": {"figure": "bench_tracks_per_mcycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": ["Testing fine-grained VLSI arrays with restricted boundary access"]}
+}

@@ -1,0 +1,181 @@
+# ============================================================================
+# tm_core.toml - sign-off configuration of the track matcher core
+# ============================================================================
+
+include = "signoff/tm_core.limits.toml"
+design  = "signoff/designs/tm_core.json"
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+[files]
+synth = "build/tm_core/synth/tm_core.v"
+def   = "build/tm_core/final/tm_core.def"
+gds   = "build/tm_core/final/tm_core.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+
+# The tile is judged by its own run on the same GDS
+[[macro]]
+name = "tm_tile"
+lef  = "build/tm_tile/views/tm_tile.lef"
+gds  = "build/tm_tile/views/tm_tile.gds"
+lib  = { slow = "build/tm_tile/views/tm_tile_SS.lib", typical = "build/tm_tile/views/tm_tile_TT.lib", fast = "build/tm_tile/views/tm_tile_FF.lib" }
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/tm_core.sdc"]
+vars = { TIMING_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/tm_core.sdc"]
+vars = { TIMING_MODE = "shift" }
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/tm_core.sdc"]
+vars = { TIMING_MODE = "capture" }
+
+[[mode]]
+name = "bist"
+sdc  = ["constraints/tm_core.sdc"]
+vars = { TIMING_MODE = "bist" }
+
+# ----------------------------------------------------------------------------
+# Port budgets beyond the specification's
+# ----------------------------------------------------------------------------
+
+# The ready of each input link and the ready of the result link share the
+# budget of their own interface
+[[timing.port]]
+name      = ["seed_ready", "hit_ready"]
+output_ns = [0.0, 0.270]
+
+[[timing.port]]
+name     = "result_ready"
+input_ns = [0.0, 0.300]
+
+# The test modes keep the functional budgets of the data ports
+[[timing.port]]
+name     = ["seed_*", "hit_*"]
+modes    = ["shift", "capture", "bist"]
+input_ns = [0.0, 0.270]
+
+[[timing.port]]
+name      = "result_*"
+modes     = ["shift", "capture", "bist"]
+output_ns = [0.0, 0.300]
+
+[[timing.port]]
+name      = ["ring_in_*", "ring_out_*"]
+modes     = ["shift", "capture"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# Tester pins, timed while shifting. Each chain leaves its tile through a
+# lockup latch that opens on the falling edge, which leaves 30 % to the tester.
+[[timing.port]]
+name       = ["scan_in*", "scan_out*"]
+input_pct  = [0, 30]
+output_pct = [0, 30]
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "ring_rst_n"]
+reason = "each reset asserts asynchronously and is released through tm_reset_sync in its own domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["trst_n"]
+reason = "TRST resets the TAP directly as IEEE 1149.1 defines it; TMS is held high while it is released, so the controller stays in Test-Logic-Reset"
+
+[[crossing]]
+scheme = "other"
+from   = ["*u_core_reset_sync*"]
+to     = ["ring_in_ready", "ring_out_valid"]
+reason = "a core reset drops the ring handshake outputs at once, and the FIFO handshake, itself synchronized, keeps them low past its release"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["*"]
+to     = ["*meta*"]
+reason = "Gray pointers of both ring FIFOs, the reset flags passed between ring_clk and core_clk, the BIST request and the BIST done flag each enter the other domain through tm_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["*u_mbist*"]
+to     = ["*u_tap*"]
+reason = "the BIST status word is stable once done is set, and the TAP captures it through a select that the synchronized done drives"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["*u_ring_cdc*"]
+reason = "a ring FIFO word is written before the Gray pointer that exposes it and is read only while the synchronized pointers say it is there"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the flow swaps in scan flops and stitches the chains after placement; the RTL only declares the ports"
+
+[[allow]]
+what   = "latch"
+names  = ["*lockup*"]
+reason = "DLLx1 lockup latches at the end of each top segment and between clock domains hold the shifted bit for half a cycle"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# Bumps on the 50 um grid, alternating between the rails along rows and
+# columns, none over the PLL keep-out. Each bump column is centred on an M9
+# pair, and a bump feeds the strap of its own rail, 4 um to one side.
+[power.sources]
+VDD = [
+  ["M9",  28.2,  25.0], ["M9",  28.2, 125.0], ["M9",  28.2, 225.0], ["M9",  28.2, 325.0],
+  ["M9",  78.2,  75.0], ["M9",  78.2, 175.0], ["M9",  78.2, 275.0], ["M9",  78.2, 375.0],
+  ["M9", 128.2,  25.0], ["M9", 128.2, 125.0], ["M9", 128.2, 225.0], ["M9", 128.2, 325.0],
+  ["M9", 178.2,  75.0], ["M9", 178.2, 175.0], ["M9", 178.2, 275.0], ["M9", 178.2, 375.0],
+  ["M9", 228.2,  25.0], ["M9", 228.2, 125.0], ["M9", 228.2, 225.0], ["M9", 228.2, 325.0],
+  ["M9", 278.2,  75.0], ["M9", 278.2, 175.0], ["M9", 278.2, 275.0], ["M9", 278.2, 375.0],
+  ["M9", 328.2,  25.0], ["M9", 328.2, 125.0], ["M9", 328.2, 225.0], ["M9", 328.2, 325.0],
+  ["M9", 378.2,  75.0], ["M9", 378.2, 175.0], ["M9", 378.2, 275.0], ["M9", 378.2, 375.0],
+  ["M9", 428.2,  25.0], ["M9", 428.2, 125.0], ["M9", 428.2, 225.0], ["M9", 428.2, 325.0],
+  ["M9", 478.2,  75.0], ["M9", 478.2, 175.0], ["M9", 478.2, 275.0], ["M9", 478.2, 375.0],
+  ["M9", 528.2,  25.0], ["M9", 528.2, 125.0], ["M9", 528.2, 225.0], ["M9", 528.2, 325.0],
+  ["M9", 578.2,  75.0], ["M9", 578.2, 175.0], ["M9", 578.2, 275.0],
+]
+VSS = [
+  ["M9",  20.2,  75.0], ["M9",  20.2, 175.0], ["M9",  20.2, 275.0], ["M9",  20.2, 375.0],
+  ["M9",  70.2,  25.0], ["M9",  70.2, 125.0], ["M9",  70.2, 225.0], ["M9",  70.2, 325.0],
+  ["M9", 120.2,  75.0], ["M9", 120.2, 175.0], ["M9", 120.2, 275.0], ["M9", 120.2, 375.0],
+  ["M9", 170.2,  25.0], ["M9", 170.2, 125.0], ["M9", 170.2, 225.0], ["M9", 170.2, 325.0],
+  ["M9", 220.2,  75.0], ["M9", 220.2, 175.0], ["M9", 220.2, 275.0], ["M9", 220.2, 375.0],
+  ["M9", 270.2,  25.0], ["M9", 270.2, 125.0], ["M9", 270.2, 225.0], ["M9", 270.2, 325.0],
+  ["M9", 320.2,  75.0], ["M9", 320.2, 175.0], ["M9", 320.2, 275.0], ["M9", 320.2, 375.0],
+  ["M9", 370.2,  25.0], ["M9", 370.2, 125.0], ["M9", 370.2, 225.0], ["M9", 370.2, 325.0],
+  ["M9", 420.2,  75.0], ["M9", 420.2, 175.0], ["M9", 420.2, 275.0], ["M9", 420.2, 375.0],
+  ["M9", 470.2,  25.0], ["M9", 470.2, 125.0], ["M9", 470.2, 225.0], ["M9", 470.2, 325.0],
+  ["M9", 520.2,  75.0], ["M9", 520.2, 175.0], ["M9", 520.2, 275.0],
+  ["M9", 570.2,  25.0], ["M9", 570.2, 125.0], ["M9", 570.2, 225.0], ["M9", 570.2, 325.0],
+]
