@@ -13,7 +13,9 @@ Design review
 The plan was reviewed against the specification before design work began, in two
 rounds. The first round worked through ordinary operation, error and mode changes,
 and the budgets (findings R1 to R12). The second round added six cases on loading,
-configuration, BIST and framing (findings C1 to C6). Each finding below gives the
+configuration, BIST and framing (findings C1 to C6). The changes that C1, C2 and C6
+made to the plan were then reviewed again from the specification and interface
+documents alone (findings D1 to D10). Each finding below gives the
 failing case, its severity, the fix now in the design and the testbench run or flow
 run that covers it. Runs named ``test=...`` are runs of the top-level testbench
 (``tb/README.rst``).
@@ -107,7 +109,8 @@ passing run yet.
    * - R12
      - Sparse events with many hits are bound by the hit port.
      - note
-     - The specification states the beats-to-seeds condition of 1.625.
+     - The specification states the beats-to-seeds condition, 1.625 in the plan
+       and 1.3 once the loader's cost at each event change is counted (see D3).
      - ``test=workload`` reports the ratio
    * - C1
      - Sectors stored word-aligned leave empty slots, so eight in-window hits can
@@ -154,10 +157,85 @@ passing run yet.
        unfinished frame at a new first byte.
      - ``test=reset_ring``
 
+   * - D1
+     - A load starts at the first hit of the window's lowest sector. A dense
+       sector (20 hits in one sector, window near its top) pushes the window's
+       hits past the fourth word, so they are never loaded.
+     - serious
+     - No change to the grain, because a finer index costs flops in proportion.
+       The specification states the density condition for exact results and for
+       full rate. Beyond it the layer is truncated and the result carries the
+       overflow flag, so no result is wrong without a flag.
+     - ``test=mixed`` (truncated loads); open as a limit above the design
+       occupancy
+   * - D2
+     - A layer of exactly 1,024 hits wraps a 10-bit count to 0, so no word is kept.
+     - serious
+     - Counts are 11 bits. A start of 1,024 is returned as 1,023, which loads only
+       words whose hits lie below the window, so the result is unchanged.
+     - unit test of the loader and index only; no bench case yet (open)
+   * - D3
+     - Event k+1 loads while event k is matched, so the rate condition is on the
+       beats of k+1 against the seeds of k. Events of rising size stall the
+       tiles, and so does the loader's fixed cost at each event change.
+     - serious
+     - The condition is restated. The workload uses events of equal size at
+       1.29 beats a seed, and measures from the first result to the last.
+     - ``test=workload``
+   * - D4
+     - With three buffers a match can start sooner than max(ceil(m·n/LANES), S)
+       after the previous one, so the rule is not exact for each track.
+     - note
+     - The specification gives the rule as a long-run bound and states when a
+       match starts.
+     - ``test=mixed``
+   * - D5
+     - A stream whose event closes only by a changed event number must accept the
+       next event's first beat to close it, so a BIST quiesce either never ends
+       or leaves a partial event.
+     - serious
+     - The stop event is fixed when the request is taken. Holding the beat with
+       the changed number at the port during a quiesce is not built yet.
+     - open: needs a ``test=bist_midstream`` variant with a dropped last flag
+   * - D6
+     - A commit pending when an event closes by a changed event number lets that
+       next event's first seed through with the old tables.
+     - minor
+     - Already handled: the commit hold treats a seed whose event number differs
+       from the open event as a boundary and holds it at the extrapolation input.
+     - no directed test yet (open)
+   * - D7
+     - A commit cut short by a ring reset had no defined outcome.
+     - serious
+     - Every node acts on a commit at its first byte, so the commit reaches every
+       node; its later bytes may be missing on ``ring_out``.
+     - ``test=reset_ring``
+   * - D8
+     - Status reads wait behind a held commit, and the clear point of the
+       commit-pending bit was unstated.
+     - minor
+     - The interface states both: the bit clears when the commit returns, and a
+       read queued behind a held commit waits with it.
+     - ``test=commit``
+   * - D9
+     - No order was stated between an event's last SRAM write and the first read
+       of that buffer.
+     - minor
+     - The loader raises its closed flag only after the event's last write has
+       left the loader, and the bank pipeline is in order from there.
+     - every case with back-to-back events; no proof
+   * - D10
+     - BIST request outcomes (a request during a run or its drain, the clear of
+       done and fail, pulse or level) were missing.
+     - note
+     - The interface states them. BIST_CTRL gives a one-tck pulse, so a TAP reset
+       never starts a run.
+     - ``test=tap``, ``test=bist_midstream``
+
 3 Changes to the plan
 =====================
 
 The fixes for C1, C2 and C6 change the plan. The loader now packs hits, the sector
-index holds 10-bit hit numbers instead of word numbers, loads are 12 or 16 slots,
+index holds hit numbers instead of word numbers, loads are 12 or 16 slots,
 and the ring ports gain the two first-byte flags. The fixes for C3 to C5 settle
 behaviour that the plan left open.
