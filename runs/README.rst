@@ -1,0 +1,25 @@
+..
+   ============================================================================
+   README.rst - table of runs
+   ============================================================================
+
+====
+Runs
+====
+
+The table lists every run that decided something, with its record. Slack is
+at the slow corner in the functional mode, hold at the fast corner. A dash
+means that the run did not reach that stage.
+
+=====  ========  ===========  ========  ========  ========  ========  =====  ==========  ===================
+Run    Level     Stage        WNS (ps)  TNS (ns)  Hold      Overflow  DRC    Area (um2)  Record
+=====  ========  ===========  ========  ========  ========  ========  =====  ==========  ===================
+01     tm_tile   synthesis    +1        0         -         -         -      8,899       01-synthesis-lanes
+01     tm_core   synthesis    -         -         -         -         -      34,718      01-synthesis-lanes
+02     tm_tile   placement    +12.8     0         -         -         -      10,109      02-placement
+02     tm_core   placement    -191.1    -24.7     -         -         -      156,064     02-placement
+02     tm_core   placement    +1.5      0         -         -         -      156,064     02-placement
+=====  ========  ===========  ========  ========  ========  ========  =====  ==========  ===================
+
+Area is the synthesized cell area, or the placed design area with the SRAMs and
+tiles at the top.
