@@ -65,6 +65,7 @@ module tm_core
   logic test_mode;
   logic core_rst_sync_n;
   logic port_rst_sync_n;
+  logic result_rst_sync_n;
   logic ring_rst_sync_n;
 
   tm_reset_sync u_core_reset_sync (
@@ -74,13 +75,21 @@ module tm_core
     .sync_rst_n (core_rst_sync_n)
   );
 
-  // A second synchronizer of core_rst_n closes the seed and result ports.
-  // Its output has no other load, so the gate at each port sees it early.
+  // Further synchronizers of core_rst_n close the ports: one beside the seed
+  // and hit ports on the west edge, one beside the result port on the east
+  // edge. Their outputs have no other load, so each port gate sees them early.
   tm_reset_sync u_port_reset_sync (
     .clk        (core_clk),
     .rst_n      (core_rst_n),
     .test_mode  (test_mode),
     .sync_rst_n (port_rst_sync_n)
+  );
+
+  tm_reset_sync u_result_reset_sync (
+    .clk        (core_clk),
+    .rst_n      (core_rst_n),
+    .test_mode  (test_mode),
+    .sync_rst_n (result_rst_sync_n)
   );
 
   tm_reset_sync u_ring_reset_sync (
@@ -1058,7 +1067,7 @@ module tm_core
   tm_merge u_merge (
     .clk          (core_clk),
     .rst_n        (core_rst_sync_n),
-    .port_rst_n   (port_rst_sync_n),
+    .port_rst_n   (result_rst_sync_n),
     .scan_en      (scan_en),
     .tile_valid   (tile_result_valid),
     .tile_ready   (tile_result_ready),

@@ -150,32 +150,24 @@ module tm_extrap
   // Stage 3: slope times distance, as three partial products each
   // --------------------------------------------------------------------------
 
-  // The 16x18 product is cut into 6-bit slices of the distance so that each
-  // slice fits a stage; stage 4 adds the slices.
-  logic signed [22:0] px0_d [LAYERS];
-  logic signed [22:0] px1_d [LAYERS];
-  logic signed [21:0] px2_d [LAYERS];
-  logic signed [22:0] py0_d [LAYERS];
-  logic signed [22:0] py1_d [LAYERS];
-  logic signed [21:0] py2_d [LAYERS];
+  // The 16x18 product is cut into 4-bit slices of the distance so that each
+  // slice fits a stage with the scan flops' setup; stage 4 adds the slices.
+  logic signed [21:0] px_d [LAYERS][5];
+  logic signed [21:0] py_d [LAYERS][5];
 
   always_comb begin
     for (int l = 0; l < LAYERS; l++) begin
-      px0_d[l] = tx2[l] * $signed({1'b0, dz2[l][5:0]});
-      px1_d[l] = tx2[l] * $signed({1'b0, dz2[l][11:6]});
-      px2_d[l] = tx2[l] * $signed(dz2[l][17:12]);
-      py0_d[l] = ty2[l] * $signed({1'b0, dz2[l][5:0]});
-      py1_d[l] = ty2[l] * $signed({1'b0, dz2[l][11:6]});
-      py2_d[l] = ty2[l] * $signed(dz2[l][17:12]);
+      for (int k = 0; k < 4; k++) begin
+        px_d[l][k] = 22'(tx2[l] * $signed({1'b0, dz2[l][4*k +: 4]}));
+        py_d[l][k] = 22'(ty2[l] * $signed({1'b0, dz2[l][4*k +: 4]}));
+      end
+      px_d[l][4] = 22'(tx2[l] * $signed(dz2[l][17:16]));
+      py_d[l][4] = 22'(ty2[l] * $signed(dz2[l][17:16]));
     end
   end
 
-  logic signed [22:0] px0_3 [LAYERS];
-  logic signed [22:0] px1_3 [LAYERS];
-  logic signed [21:0] px2_3 [LAYERS];
-  logic signed [22:0] py0_3 [LAYERS];
-  logic signed [22:0] py1_3 [LAYERS];
-  logic signed [21:0] py2_3 [LAYERS];
+  logic signed [21:0] px3 [LAYERS][5];
+  logic signed [21:0] py3 [LAYERS][5];
   logic signed [15:0] x3;
   logic signed [15:0] y3;
   logic [3:0]         index3;
@@ -183,12 +175,8 @@ module tm_extrap
 
   always_ff @(posedge stage_clk[3]) begin
     side3  <= side2;
-    px0_3  <= px0_d;
-    px1_3  <= px1_d;
-    px2_3  <= px2_d;
-    py0_3  <= py0_d;
-    py1_3  <= py1_d;
-    py2_3  <= py2_d;
+    px3    <= px_d;
+    py3    <= py_d;
     x3     <= x2;
     y3     <= y2;
     index3 <= index2;
@@ -216,8 +204,12 @@ module tm_extrap
 
   always_comb begin
     for (int l = 0; l < LAYERS; l++) begin
-      xl_sum[l] = (36'(x3) <<< 12) + (36'(px2_3[l]) <<< 12) + (36'(px1_3[l]) <<< 6) + 36'(px0_3[l]);
-      yl_sum[l] = (36'(y3) <<< 12) + (36'(py2_3[l]) <<< 12) + (36'(py1_3[l]) <<< 6) + 36'(py0_3[l]);
+      xl_sum[l] = 36'(x3) <<< 12;
+      yl_sum[l] = 36'(y3) <<< 12;
+      for (int k = 0; k < 5; k++) begin
+        xl_sum[l] = xl_sum[l] + (36'(px3[l][k]) <<< (4 * k));
+        yl_sum[l] = yl_sum[l] + (36'(py3[l][k]) <<< (4 * k));
+      end
       xl_d[l]   = sat16(xl_sum[l] >>> 12);
       yl_d[l]   = sat16(yl_sum[l] >>> 12);
     end
@@ -239,30 +231,25 @@ module tm_extrap
   // Stage 5: stereo offset, partial products
   // --------------------------------------------------------------------------
 
-  logic signed [22:0] po0_d [LAYERS];
-  logic signed [22:0] po1_d [LAYERS];
-  logic signed [19:0] po2_d [LAYERS];
+  logic signed [20:0] po_d [LAYERS][4];
 
   always_comb begin
     for (int l = 0; l < LAYERS; l++) begin
-      po0_d[l] = $signed(yl4[l]) * $signed({1'b0, tanl[l][5:0]});
-      po1_d[l] = $signed(yl4[l]) * $signed({1'b0, tanl[l][11:6]});
-      po2_d[l] = $signed(yl4[l]) * $signed(tanl[l][15:12]);
+      for (int k = 0; k < 3; k++) begin
+        po_d[l][k] = 21'($signed(yl4[l]) * $signed({1'b0, tanl[l][4*k +: 4]}));
+      end
+      po_d[l][3] = 21'($signed(yl4[l]) * $signed(tanl[l][15:12]));
     end
   end
 
-  logic signed [22:0]      po0_5 [LAYERS];
-  logic signed [22:0]      po1_5 [LAYERS];
-  logic signed [19:0]      po2_5 [LAYERS];
+  logic signed [20:0]      po5 [LAYERS][4];
   logic [LAYERS-1:0][15:0] xl5;
   logic [3:0]              index5;
   side_t                   side5;
 
   always_ff @(posedge stage_clk[5]) begin
     side5  <= side4;
-    po0_5  <= po0_d;
-    po1_5  <= po1_d;
-    po2_5  <= po2_d;
+    po5    <= po_d;
     xl5    <= xl4;
     index5 <= index4;
   end
@@ -276,7 +263,10 @@ module tm_extrap
 
   always_comb begin
     for (int l = 0; l < LAYERS; l++) begin
-      off_sum[l] = (36'(po2_5[l]) <<< 12) + (36'(po1_5[l]) <<< 6) + 36'(po0_5[l]);
+      off_sum[l] = '0;
+      for (int k = 0; k < 4; k++) begin
+        off_sum[l] = off_sum[l] + (36'(po5[l][k]) <<< (4 * k));
+      end
       off_d[l]   = sat16(off_sum[l] >>> 15);
     end
   end
