@@ -61,7 +61,10 @@ if {[llength $clock_gates] > 0} {
 }
 
 read_sdc -read_dir /opt/signoff $sdc
-synthesize
+
+# The inner stages guide the equivalence check and leave the netlist as it is
+file delete -force $out_dir/stages
+synthesize -stages $out_dir/stages
 
 write_netlist $out_dir/$top.v
 report_results

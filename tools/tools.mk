@@ -16,3 +16,6 @@ SIM = poppy sim
 
 # Equivalence: the job file
 EQ = eqcheck --config
+
+# Proofs of each level's last netlist
+include tools/eq.mk
