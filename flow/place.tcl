@@ -16,6 +16,14 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY)
 write_stage 4_1_global
 
 # ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+# Stitched in the order of the first placement, ahead of repair, so that
+# repair and placed timing see the chains
+source [file dirname [info script]]/scan_stitch.tcl
+
+# ----------------------------------------------------------------------------
 # Ports and electrical repair
 # ----------------------------------------------------------------------------
 
@@ -47,6 +55,7 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_tns
 report_design_area
+report_scan_enable
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout}
 write_stage $design

@@ -299,11 +299,19 @@ proc check_macros {} {
 # Scan chains
 # ----------------------------------------------------------------------------
 
-# Next element of a chain on a net: {instance kind input} of the sink that
-# takes scan data, or a scan output port
-proc scan_sink {net} {
+# Next elements of a chain on a net: {instance kind input} of each sink that
+# takes scan data, or a scan output port. Repeaters (buffers and inverters)
+# are followed to the sinks they drive, since repair puts them on scan nets
+# and on functional loads of a flop's output alike.
+proc scan_sink {net {depth 0}} {
   set found {}
+  if {$depth > 64} {
+    return $found
+  }
   foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
     set inst   [$iterm getInst]
     set master [[$inst getMaster] getName]
     set pin    [[$iterm getMTerm] getName]
@@ -311,8 +319,11 @@ proc scan_sink {net} {
       lappend found [list $inst flop]
     } elseif {[regexp {^DLLx} $master] && $pin eq "D"} {
       lappend found [list $inst lockup]
-    } elseif {[regexp {^(BUF|HB)} $master] && $pin eq "A"} {
-      lappend found [list $inst buffer]
+    } elseif {[regexp {^(BUF|HB|INV)} $master] && $pin eq "A"} {
+      set out [[$inst findITerm Y] getNet]
+      if {$out ne "NULL"} {
+        lappend found {*}[scan_sink $out [expr {$depth + 1}]]
+      }
     } elseif {$master eq "tm_tile" && [regexp {^scan_in\[(\d+)\]$} $pin -> chain]} {
       lappend found [list $inst tile $chain]
     }
@@ -350,9 +361,6 @@ proc trace_chain {bterm tile_lengths} {
       }
       lockup {
         set net [[$object findITerm Q] getNet]
-      }
-      buffer {
-        set net [[$object findITerm Y] getNet]
       }
       tile {
         if {$chain >= [llength $tile_lengths]} {
