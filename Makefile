@@ -8,7 +8,8 @@ include tools/tools.mk
 .DEFAULT_GOAL := all
 
 .DELETE_ON_ERROR:
-.PHONY: all synth-tile place-tile views-tile synth-core place-core images clean FORCE
+.PHONY: all synth-tile place-tile views-tile synth-core place-core images scan-sim clean FORCE \
+  layout cts-tile route-tile gds-tile cts-core route-core gds-core images-routed
 
 BUILD = build
 TILE  = $(BUILD)/tm_tile
@@ -57,14 +58,30 @@ FLOW_COMMON = flow/platform.tcl tools/tools.mk
 pnr_env = env PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_NAME=$(1) OUT_DIR=$(@D) \
   LIB_FILES="$(call corner_libs,$(2))" MACRO_LIBS="$(3)" MACRO_LEFS="$(4)"
 
+# Environment of a session at the slow and fast corners, from the tree on:
+# $(1) design, $(2) and $(3) the macros' slow and fast views, $(4) their LEFs
+pnr_corners_env = env PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_NAME=$(1) OUT_DIR=$(@D) LIB_FILES= MACRO_LIBS= \
+  SLOW_LIBS="$(call corner_libs,SS) $(2)" FAST_LIBS="$(call corner_libs,FF) $(3)" MACRO_LEFS="$(4)"
+
+# Streaming a routed level: $(1) DEF, $(2) macro LEFs, $(3) GDS of blocks
+CELL_GDS  = $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+KLAYOUT   = klayout -zz
+stream = $(KLAYOUT) -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd def_file=$(1) \
+  -rd lefs="$(CELL_LEFS) $(2)" -rd gds="$(CELL_GDS) $(3)" -rd empty='fakeram.*' -rd out=$@ \
+  -r flow/def2gds.py > $(@D)/gds.log 2>&1
+
 all: place-tile views-tile place-core images
+
+layout: cts-tile route-tile gds-tile views-tile cts-core route-core gds-core images-routed
 
 # ----------------------------------------------------------------------------
 # tm_tile
 # ----------------------------------------------------------------------------
 
 synth-tile: $(TILE)/synth/tm_tile.v
-place-tile: $(TILE)/place/tm_tile.def $(TILE)/place/func.log
+place-tile: $(TILE)/place/tm_tile.def $(TILE)/place/func.log $(TILE)/place/shift.log
 views-tile: $(TILE)/views/tm_tile.lef $(TILE)/views/tm_tile_SS.lib $(TILE)/views/tm_tile_TT.lib \
   $(TILE)/views/tm_tile_FF.lib
 
@@ -97,32 +114,63 @@ $(TILE)/floorplan/3_grid.inputs: $(TILE)/floorplan/2_floorplan.odb flow/tile_gri
 $(TILE)/floorplan/3_grid.odb: $(TILE)/floorplan/3_grid.inputs
 	$(TILE_PNR) IN_DB=$(@D)/2_floorplan.odb $(PNR) $(PNR_LOG) $(@D)/3_grid.log flow/tile_grid.tcl
 
-$(TILE)/place/inputs: $(TILE)/floorplan/3_grid.odb flow/place.tcl $(TILE_SDC) FORCE
+$(TILE)/place/inputs: $(TILE)/floorplan/3_grid.odb flow/place.tcl flow/scan_stitch.tcl $(TILE_SDC) FORCE
 	$(call stamp,$(filter-out FORCE,$^) $(FLOW_COMMON),$(TILE_PNR) $(PNR))
 
-$(TILE)/place/tm_tile.def: $(TILE)/place/inputs
+# The scan definition is written with the placement, as a hand-off view
+$(TILE)/place/tm_tile.def $(TILE)/place/tm_tile.scandef &: $(TILE)/place/inputs
 	$(TILE_PNR) IN_DB=$(TILE)/floorplan/3_grid.odb $(PNR) $(PNR_LOG) $(@D)/place.log flow/place.tcl
 
-# Functional mode of the sign-off SDC at the slow corner
-$(TILE)/place/func.log: $(TILE)/place/tm_tile.def flow/mode_timing.tcl
-	$(TILE_PNR) TIMING_MODE=func IN_DB=$(TILE)/place/tm_tile.odb $(PNR) $(PNR_LOG) $@ flow/mode_timing.tcl > /dev/null
+# Functional and shift modes of the sign-off SDC at the slow corner
+$(TILE)/place/func.log $(TILE)/place/shift.log: $(TILE)/place/%.log: $(TILE)/place/tm_tile.def flow/mode_timing.tcl
+	$(TILE_PNR) TIMING_MODE=$* IN_DB=$(TILE)/place/tm_tile.odb $(PNR) $(PNR_LOG) $@ flow/mode_timing.tcl > /dev/null
 
-$(TILE)/views/inputs: $(TILE)/place/tm_tile.def flow/tile_views.tcl $(TILE_SDC) FORCE
+# ----------------------------------------------------------------------------
+# tm_tile: clock tree, routing, stream
+# ----------------------------------------------------------------------------
+
+cts-tile: $(TILE)/cts/tm_tile.def
+route-tile: $(TILE)/final/tm_tile.def
+gds-tile: $(TILE)/final/tm_tile.gds
+
+# Skew and hold margin are the tile's shares of the hierarchy's budgets
+TILE_LAYOUT = $(call pnr_corners_env,tm_tile,$(SRAM_LIB),$(SRAM_LIB),$(SRAM_LEF)) SDC_FILE=$(TILE_SDC) \
+  ROUTING_LAYERS=M2-M6 CLOCK_LAYERS=M4-M6 CLOCK_SKEW=35 HOLD_MARGIN=10 LAYOUT_HOOKS=tools/layout_hooks.tcl \
+  GLOBAL_ROUTE_ADJUSTMENTS="M2-M6 0.25"
+LAYOUT_FLOW = flow/corners.tcl flow/clock_report.tcl tools/layout_hooks.tcl
+
+$(TILE)/cts/inputs: $(TILE)/place/tm_tile.def flow/cts.tcl $(LAYOUT_FLOW) $(TILE_SDC) FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(FLOW_COMMON),$(TILE_LAYOUT) $(PNR))
+
+$(TILE)/cts/tm_tile.def: $(TILE)/cts/inputs
+	$(TILE_LAYOUT) IN_DB=$(TILE)/place/tm_tile.odb $(PNR) $(PNR_LOG) $(@D)/cts.log flow/cts.tcl
+
+$(TILE)/final/inputs: $(TILE)/cts/tm_tile.def flow/route.tcl $(LAYOUT_FLOW) $(TILE_SDC) FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(FLOW_COMMON),$(TILE_LAYOUT) $(PNR))
+
+$(TILE)/final/tm_tile.def: $(TILE)/final/inputs
+	$(TILE_LAYOUT) IN_DB=$(TILE)/cts/tm_tile.odb $(PNR) $(PNR_LOG) $(@D)/route.log flow/route.tcl
+
+$(TILE)/final/tm_tile.gds: $(TILE)/final/tm_tile.def flow/def2gds.py
+	$(call stream,$<,$(SRAM_LEF))
+
+# The top is laid out against the routed tile's abstract and timing views
+$(TILE)/views/inputs: $(TILE)/final/tm_tile.def flow/tile_views.tcl $(TILE_SDC) FORCE
 	$(call stamp,$(filter-out FORCE,$^) $(FLOW_COMMON),$(TILE_PNR) $(PNR))
 
 $(TILE)/views/tm_tile.lef $(TILE)/views/tm_tile_SS.lib: $(TILE)/views/inputs
-	$(TILE_PNR) CORNER=SS IN_DB=$(TILE)/place/tm_tile.odb $(PNR) $(PNR_LOG) $(@D)/views_SS.log flow/tile_views.tcl
+	$(TILE_PNR) CORNER=SS IN_DB=$(TILE)/final/tm_tile.odb $(PNR) $(PNR_LOG) $(@D)/views_SS.log flow/tile_views.tcl
 
 $(TILE)/views/tm_tile_%.lib: $(TILE)/views/inputs
 	$(call pnr_env,tm_tile,$*,$(SRAM_LIB),$(SRAM_LEF)) SDC_FILE=$(TILE_SDC) CORNER=$* \
-	  IN_DB=$(TILE)/place/tm_tile.odb $(PNR) $(PNR_LOG) $(@D)/views_$*.log flow/tile_views.tcl
+	  IN_DB=$(TILE)/final/tm_tile.odb $(PNR) $(PNR_LOG) $(@D)/views_$*.log flow/tile_views.tcl
 
 # ----------------------------------------------------------------------------
 # tm_core
 # ----------------------------------------------------------------------------
 
 synth-core: $(CORE)/synth/tm_core.v
-place-core: $(CORE)/place/tm_core.def $(CORE)/place/func.log
+place-core: $(CORE)/place/tm_core.def $(CORE)/place/func.log $(CORE)/place/shift.log
 
 TILE_VIEWS = $(TILE)/views/tm_tile.lef $(TILE)/views/tm_tile_SS.lib
 CORE_PNR   = $(call pnr_env,tm_core,SS,$(TILE)/views/tm_tile_SS.lib $(SRAM_LIB),$(TILE)/views/tm_tile.lef $(SRAM_LEF)) \
@@ -154,14 +202,71 @@ $(CORE)/floorplan/3_grid.inputs: $(CORE)/floorplan/2_floorplan.odb flow/core_gri
 $(CORE)/floorplan/3_grid.odb: $(CORE)/floorplan/3_grid.inputs
 	$(CORE_PNR) IN_DB=$(@D)/2_floorplan.odb $(PNR) $(PNR_LOG) $(@D)/3_grid.log flow/core_grid.tcl
 
-$(CORE)/place/inputs: $(CORE)/floorplan/3_grid.odb flow/place.tcl $(CORE_SDC) FORCE
+# The top's chain segments make up the lengths of the tile's chains
+$(CORE)/place/inputs: $(CORE)/floorplan/3_grid.odb flow/place.tcl flow/scan_stitch.tcl $(TILE)/place/tm_tile.scandef \
+  $(CORE_SDC) FORCE
 	$(call stamp,$(filter-out FORCE,$^) $(FLOW_COMMON),$(CORE_PNR) $(PNR))
 
-$(CORE)/place/tm_core.def: $(CORE)/place/inputs
-	$(CORE_PNR) IN_DB=$(CORE)/floorplan/3_grid.odb $(PNR) $(PNR_LOG) $(@D)/place.log flow/place.tcl
+$(CORE)/place/tm_core.def $(CORE)/place/tm_core.scandef &: $(CORE)/place/inputs
+	$(CORE_PNR) SCAN_TILE_DEF=$(TILE)/place/tm_tile.scandef IN_DB=$(CORE)/floorplan/3_grid.odb \
+	  $(PNR) $(PNR_LOG) $(@D)/place.log flow/place.tcl
 
-$(CORE)/place/func.log: $(CORE)/place/tm_core.def flow/mode_timing.tcl
-	$(CORE_PNR) TIMING_MODE=func IN_DB=$(CORE)/place/tm_core.odb $(PNR) $(PNR_LOG) $@ flow/mode_timing.tcl > /dev/null
+$(CORE)/place/func.log $(CORE)/place/shift.log: $(CORE)/place/%.log: $(CORE)/place/tm_core.def flow/mode_timing.tcl
+	$(CORE_PNR) TIMING_MODE=$* IN_DB=$(CORE)/place/tm_core.odb $(PNR) $(PNR_LOG) $@ flow/mode_timing.tcl > /dev/null
+
+# ----------------------------------------------------------------------------
+# tm_core: clock trunk and tree, routing, stream
+# ----------------------------------------------------------------------------
+
+cts-core: $(CORE)/cts/tm_core.def
+route-core: $(CORE)/final/tm_core.def
+gds-core: $(CORE)/final/tm_core.gds
+
+CORE_LAYOUT = $(call pnr_corners_env,tm_core,$(TILE)/views/tm_tile_SS.lib $(SRAM_LIB), \
+    $(TILE)/views/tm_tile_FF.lib $(SRAM_LIB),$(TILE)/views/tm_tile.lef $(SRAM_LEF)) SDC_FILE=$(CORE_SDC) \
+  ROUTING_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 CLOCK_SKEW=35 HOLD_MARGIN=5 LAYOUT_HOOKS=tools/layout_hooks.tcl \
+  CLOCK_TRUNK=flow/core_clock.tcl \
+  GLOBAL_ROUTE_ADJUSTMENTS="M2 0.25 M3 0.2 M4 0.1 M5 0.1 M6 0.1 M7 0.1"
+
+$(CORE)/cts/inputs: $(CORE)/place/tm_core.def $(TILE)/views/tm_tile_FF.lib flow/cts.tcl flow/core_clock.tcl \
+  $(LAYOUT_FLOW) $(CORE_SDC) FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(FLOW_COMMON),$(CORE_LAYOUT) $(PNR))
+
+$(CORE)/cts/tm_core.def: $(CORE)/cts/inputs
+	$(CORE_LAYOUT) IN_DB=$(CORE)/place/tm_core.odb $(PNR) $(PNR_LOG) $(@D)/cts.log flow/cts.tcl
+
+$(CORE)/final/inputs: $(CORE)/cts/tm_core.def flow/route.tcl $(LAYOUT_FLOW) $(CORE_SDC) FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(FLOW_COMMON),$(CORE_LAYOUT) $(PNR))
+
+$(CORE)/final/tm_core.def: $(CORE)/final/inputs
+	$(CORE_LAYOUT) IN_DB=$(CORE)/cts/tm_core.odb $(PNR) $(PNR_LOG) $(@D)/route.log flow/route.tcl
+
+$(CORE)/final/tm_core.gds: $(CORE)/final/tm_core.def $(TILE)/final/tm_tile.gds flow/def2gds.py
+	$(call stream,$<,$(TILE)/views/tm_tile.lef $(SRAM_LEF),$(TILE)/final/tm_tile.gds)
+
+# ----------------------------------------------------------------------------
+# Scan shift simulation of the placed netlists
+# ----------------------------------------------------------------------------
+
+# Cell models come from the slow Liberty files; the clock gate and the SRAM
+# have models of their own. The top runs with the tile's placed netlist.
+SCAN_MODELS = tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeram_256x128.sv
+SCAN_FLUSH  = env THREADS=$(THREADS) python3 scripts/scan_flush.py
+
+scan-sim: $(TILE)/scan/flush.log $(CORE)/scan/flush.log
+
+$(TILE)/scan/flush.log: $(TILE)/place/tm_tile.def $(TILE)/place/tm_tile.scandef scripts/scan_flush.py $(SCAN_MODELS)
+	$(SCAN_FLUSH) $(@D) tm_tile $(TILE)/place/tm_tile.scandef $(TILE)/place/tm_tile.v \
+	  -- $(call corner_libs,SS) -- $(SCAN_MODELS) > $(@D).out 2>&1 || { tail -n 30 $(@D).out; exit 1; }
+	mv $(@D).out $@
+	tail -n 2 $@
+
+$(CORE)/scan/flush.log: $(CORE)/place/tm_core.def $(CORE)/place/tm_core.scandef $(TILE)/place/tm_tile.def \
+  scripts/scan_flush.py $(SCAN_MODELS)
+	$(SCAN_FLUSH) $(@D) tm_core $(CORE)/place/tm_core.scandef $(CORE)/place/tm_core.v $(TILE)/place/tm_tile.v \
+	  -- $(call corner_libs,SS) -- $(SCAN_MODELS) > $(@D).out 2>&1 || { tail -n 30 $(@D).out; exit 1; }
+	mv $(@D).out $@
+	tail -n 2 $@
 
 # ----------------------------------------------------------------------------
 # Pictures of the placed levels
@@ -183,6 +288,21 @@ doc/img/tm_core.png: $(CORE)/place/tm_core.def flow/image.tcl
 	env PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(TILE)/views/tm_tile.lef $(SRAM_LEF)" DEF_FILE=$< IMAGE=$(CORE)/place/image.png \
 	  $(VIEWER) flow/image.tcl > $(CORE)/place/image.log 2>&1
 	convert $(CORE)/place/image.png -resize 1000x -colors 32 $@
+
+# Routed levels, cells and macros as above
+images-routed: doc/img/tm_tile_routed.png doc/img/tm_core_routed.png
+
+doc/img/tm_tile_routed.png: $(TILE)/final/tm_tile.def flow/image.tcl
+	@mkdir -p $(@D)
+	env PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(SRAM_LEF)" DEF_FILE=$< IMAGE=$(TILE)/final/image.png \
+	  $(VIEWER) flow/image.tcl > $(TILE)/final/image.log 2>&1
+	convert $(TILE)/final/image.png -resize 600x -colors 32 $@
+
+doc/img/tm_core_routed.png: $(CORE)/final/tm_core.def flow/image.tcl
+	@mkdir -p $(@D)
+	env PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(TILE)/views/tm_tile.lef $(SRAM_LEF)" DEF_FILE=$< \
+	  IMAGE=$(CORE)/final/image.png $(VIEWER) flow/image.tcl > $(CORE)/final/image.log 2>&1
+	convert $(CORE)/final/image.png -resize 1000x -colors 32 $@
 
 clean:
 	rm -rf $(TILE) $(CORE)

@@ -8,12 +8,17 @@
 # counted into every arc.
 
 source [file dirname [info script]]/platform.tcl
+
+# The views are written from the routed tile, so its arcs carry the tree's
+# insertion delay and the port budgets count from the mean arrival
+set ::clock_tree_built 1
 read_stage $::env(IN_DB)
+set_propagated_clock [all_clocks]
 
 set design $::env(DESIGN_NAME)
 set corner $::env(CORNER)
 
-estimate_parasitics -placement
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_timing_model -library_name ${design}_$corner $::env(OUT_DIR)/${design}_$corner.lib
 
 if {$corner eq "SS"} {

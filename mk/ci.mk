@@ -5,12 +5,14 @@
 .PHONY: ci ci-steps
 
 CI_DIR    = build/ci
-CI_CHECKS = lock,design,bench
+CI_CHECKS = lock,design,bench,mutants
 CI_LEVELS = tm_tile tm_core
+CI_JOBS   = 12
 CI_STEPS  = tools lock \
   $(foreach level,$(CI_LEVELS),sources-$(level)) \
   $(foreach level,$(CI_LEVELS),early-$(level) floorplan-$(level) chains-$(level)) \
-  floorplan-bad
+  floorplan-bad \
+  $(foreach level,$(CI_LEVELS),equivalence-$(level))
 
 ci: $(addprefix ci-,$(CI_STEPS))
 
@@ -58,7 +60,7 @@ ci-lock:
 # ----------------------------------------------------------------------------
 
 ci-sources-%:
-	$(call ci_step,sources-$*,signoff run signoff/$*.toml --only $(CI_CHECKS))
+	$(call ci_step,sources-$*,signoff run signoff/$*.toml --only $(CI_CHECKS) -j $(CI_JOBS))
 
 # ----------------------------------------------------------------------------
 # Placed levels: constraints, floorplan and scan chains
@@ -102,3 +104,13 @@ ci-floorplan-bad:
 	done; \
 	grep -qx "tm_tile floorplan: 6 failed" $(CI_DIR)/floorplan-bad.tm_tile && \
 	grep -qx "tm_core floorplan: 10 failed" $(CI_DIR)/floorplan-bad.tm_core')
+
+# ----------------------------------------------------------------------------
+# Equivalence of each level's last netlist with its RTL
+# ----------------------------------------------------------------------------
+
+$(foreach level,$(CI_LEVELS), \
+  $(eval ci-equivalence-$(level): build/$(level)/$(EQ_STAGE.$(level))/$(level).def build/$(level)/synth/$(level).v))
+
+ci-equivalence-%:
+	$(call ci_step,equivalence-$*,$(MAKE) --no-print-directory equivalence-$*)

@@ -19,6 +19,7 @@ Run    Level     Stage        WNS (ps)  TNS (ns)  Hold      Overflow  DRC    Are
 02     tm_tile   placement    +12.8     0         -         -         -      10,109      02-placement
 02     tm_core   placement    -191.1    -24.7     -         -         -      156,064     02-placement
 02     tm_core   placement    +1.5      0         -         -         -      156,064     02-placement
+03     tm_tile   route        +5.5      0         +7.7      0         0      10,895      03-tm_tile-route
 =====  ========  ===========  ========  ========  ========  ========  =====  ==========  ===================
 
 Area is the synthesized cell area, or the placed design area with the SRAMs and

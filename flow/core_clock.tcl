@@ -1,0 +1,249 @@
+# ============================================================================
+# core_clock.tcl - core_clk trunk, tile taps and SRAM clock pins
+# ============================================================================
+
+# Sourced by the clock tree stage before the tree is built, which then
+# grows from the port on the east edge over the top's registers, clock gates
+# and tiles. finish_clock_trunk hangs the SRAM clock pins on that tree and
+# balances the tiles against the top's registers.
+
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+
+proc um {value} {
+  return [expr {$value / double([[ord::get_db_block] getDefUnits])}]
+}
+
+proc pin_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# Adds a clock buffer at x y (um) from input_net to a new net, and returns
+# that net. Legalization moves it to the nearest free site later.
+proc add_clock_buffer {name master x y input_net} {
+  set block [ord::get_db_block]
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $cell setLocation [expr {round($x * [$block getDefUnits])}] [expr {round($y * [$block getDefUnits])}]
+  $cell setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${name}_out]
+  $output setSigType CLOCK
+  [$cell findITerm A] connect $input_net
+  [$cell findITerm Y] connect $output
+  return $output
+}
+
+# ----------------------------------------------------------------------------
+# Floorplan points
+# ----------------------------------------------------------------------------
+
+set clock_net [$block findNet core_clk]
+set tiles {}
+set srams {}
+foreach iterm [$clock_net getITerms] {
+  switch [[[$iterm getInst] getMaster] getName] {
+    tm_tile         { lappend tiles $iterm }
+    fakeram_256x128 { lappend srams $iterm }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Macro clock pins off the register tree
+# ----------------------------------------------------------------------------
+
+# The SRAMs are hung on the register tree after it is built, so that the
+# tree builder does not give them a macro tree of their own. The tiles stay
+# on the net as sinks with their insertion delay.
+foreach iterm $srams {
+  $iterm disconnect
+}
+
+# ----------------------------------------------------------------------------
+# After the tree
+# ----------------------------------------------------------------------------
+
+# Mean of the early and late arrival of a clock's rising edge at a pin
+proc clock_arrival {pin corner {clock core_clk}} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    error "no arrival of $clock at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+# Mean arrival of a clock at the top's own registers
+proc register_mean {corner {clock core_clk}} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    if {[[[ord::get_db] findMaster [get_property [get_property $pin instance] ref_name]] isBlock]} {
+      continue
+    }
+    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+    if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+      set total [expr {$total + ($early + $late) / 2}]
+      incr count
+    }
+  }
+  return [expr {$total / $count}]
+}
+
+# The tile's mean insertion delay at a corner, from its timing view: the
+# middle of its shortest and longest clock tree path at the sharpest edge
+proc tile_latency {libs} {
+  foreach lib $libs {
+    if {[string match *tm_tile_* [file tail $lib]]} {
+      set text [read [set file [open $lib]]]
+      close $file
+      set paths {}
+      foreach kind {min max} {
+        regexp "timing_type : ${kind}_clock_tree_path;\[^\"\]*\"(\[-0-9.\]+)" $text -> value
+        lappend paths $value
+      }
+      return [expr {([lindex $paths 0] + [lindex $paths 1]) / 2}]
+    }
+  }
+  error "no timing view of tm_tile among $libs"
+}
+
+# Whether a clock net is fed through a clock gate, walked back to the trunk
+proc behind_gate {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[string match ICG* $master]} {
+      return 1
+    }
+    if {[string match clock_* [$cell getName]]} {
+      return 0
+    }
+    set net [[$cell findITerm A] getNet]
+  }
+}
+
+proc finish_clock_trunk {} {
+  global srams tiles
+  set block [ord::get_db_block]
+
+  # --------------------------------------------------------------------------
+  # SRAM clock pins
+  # --------------------------------------------------------------------------
+
+  # Each SRAM gets a buffer of its own beside its clock pin, which is too
+  # heavy for a leaf net. It is fed by the net that feeds the nearest
+  # ungated leaf buffer of the register tree, so the SRAM is clocked with
+  # the registers around it.
+  set leaves {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match BUF* $master] || [string match clock_* [$inst getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
+      continue
+    }
+    set drives_register 0
+    foreach load [$output getITerms] {
+      set load_master [[[$load getInst] getMaster] getName]
+      if {[[$load getMTerm] getName] eq "CLK" && [regexp {^(S?DFF|SDF)} $load_master]} {
+        set drives_register 1
+        break
+      }
+    }
+    set input [[$inst findITerm A] getNet]
+    if {$drives_register && ![behind_gate $input]} {
+      lappend leaves [list $inst $input]
+    }
+  }
+  set index 0
+  foreach iterm $srams {
+    lassign [pin_center $iterm] x y
+    set best ""
+    set best_distance 1e12
+    foreach leaf $leaves {
+      lassign $leaf inst input
+      lassign [$inst getLocation] leaf_x leaf_y
+      set distance [expr {hypot($x - [um $leaf_x], $y - [um $leaf_y])}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best $input
+      }
+    }
+    set net [add_clock_buffer clock_sram_$index BUFx6f_ASAP7_75t_R [expr {$x - 1.0}] [expr {$y - 1.0}] $best]
+    $iterm connect $net
+    incr index
+  }
+
+  # --------------------------------------------------------------------------
+  # Tiles against the top's registers
+  # --------------------------------------------------------------------------
+
+  # At SS, each tile's registers (its clock pin's arrival and the tile's own
+  # mean insertion delay) are brought within a few ps of the mean of the
+  # top's registers by buffers ahead of the pin of an early tile
+  set internal [tile_latency $::env(SLOW_LIBS)]
+  set tolerance 6.0
+  set step 0
+  for {set round 0} {$round < 12} {incr round} {
+    estimate_parasitics -placement
+    set mean [register_mean SS]
+    set early {}
+    foreach iterm $tiles {
+      set tile [[$iterm getInst] getName]
+      set pin [get_pins $tile/[[$iterm getMTerm] getName]]
+      set offset [expr {[clock_arrival $pin SS] + $internal - $mean}]
+      puts [format "round %d: %s registers %+.1f ps from the top's mean of %.1f ps" $round $tile $offset $mean]
+      if {$offset < -$tolerance} {
+        lappend early $pin
+      }
+    }
+    if {![llength $early]} {
+      break
+    }
+    foreach pin $early {
+      insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins $pin \
+        -buffer_name clock_tile_delay_$step -net_name clock_tile_delay_$step
+      incr step
+    }
+  }
+
+  # --------------------------------------------------------------------------
+  # ring_clk against core_clk
+  # --------------------------------------------------------------------------
+
+  # Shift runs both clocks from the tester as one, and times the ring FIFOs
+  # and the lockup latches between them as synchronous paths. ring_clk's own
+  # tree is far shorter, so its root waits behind buffers until its
+  # registers meet core_clk's mean at SS; hold repair would otherwise pad
+  # every crossing path, and the functional bounds on them would then fail.
+  set ring_net [$block findNet ring_clk]
+  set core_mean [register_mean SS]
+  for {set step 0} {$step < 40} {incr step} {
+    estimate_parasitics -placement
+    set ring_mean [register_mean SS ring_clk]
+    if {$core_mean - $ring_mean < 15.0} {
+      break
+    }
+    set loads {}
+    foreach iterm [$ring_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins $loads \
+      -buffer_name clock_ring_delay_$step -net_name clock_ring_delay_$step
+  }
+  puts [format "ring_clk: registers at %.1f ps behind %d buffers, core_clk's at %.1f ps" $ring_mean $step $core_mean]
+
+  # SRAM buffers and tile delays keep their cells through the repairs
+  foreach inst [$block getInsts] {
+    if {[string match clock_* [$inst getName]]} {
+      set_dont_touch [$inst getName]
+    }
+  }
+}

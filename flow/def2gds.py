@@ -1,0 +1,69 @@
+# ============================================================================
+# def2gds.py - stream a routed DEF with its cells' layouts
+# ============================================================================
+#
+# Run by KLayout in batch mode, with these variables:
+#   tech      the platform's KLayout technology (.lyt)
+#   def_file  the routed DEF
+#   lefs      technology LEF first, then cell and macro LEFs
+#   gds       GDS files of the standard cells and of any hardened block
+#   empty     regular expression of macros that may stay without layout
+#   out       the GDS to write
+
+import re
+import sys
+
+import klayout.db as db
+
+lefs = lefs.split()
+layouts = gds.split()
+may_be_empty = re.compile(empty) if empty else None
+
+technology = db.Technology()
+technology.load(tech)
+options = technology.load_layout_options
+lefdef = options.lefdef_config
+
+# LEF paths are given whole: the technology's own are relative to where the
+# DEF lies, and a stream from elsewhere would lose its vias
+lefdef.lef_files = lefs
+lefdef.read_lef_with_def = False
+
+# Cells and macros come in as empty cells, to be filled from their GDS
+lefdef.macro_resolution_mode = 1
+
+layout = db.Layout()
+layout.read(def_file, options)
+top = layout.top_cell()
+
+# Cells. A name that is already drawn keeps its first layout: a block's GDS
+# holds the standard cells again.
+cells = db.LoadLayoutOptions()
+cells.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
+for path in layouts:
+    layout.read(path, cells)
+
+# Keep only the design's own hierarchy
+for cell in list(layout.top_cells()):
+    if cell.cell_index() != top.cell_index():
+        cell.prune_cell()
+
+missing = []
+for index in top.called_cells():
+    cell = layout.cell(index)
+    if cell.is_empty() and cell.is_leaf() and not (may_be_empty and may_be_empty.fullmatch(cell.name)):
+        missing.append(cell.name)
+if missing:
+    sys.exit(f"def2gds: no layout for {len(missing)} cells: {', '.join(sorted(missing)[:20])}")
+
+# The DEF's pins come in on the pin datatype alone. They are copied to the
+# drawn metal, so that a parent's wires and the rule deck meet them.
+pin_datatype, drawn_datatype = 251, 0
+for index in layout.layer_indexes():
+    info = layout.get_info(index)
+    if info.datatype == pin_datatype:
+        drawn = layout.layer(info.layer, drawn_datatype)
+        top.shapes(drawn).insert(top.shapes(index))
+
+layout.write(out)
+print(f"def2gds: wrote {out} with {len(list(top.called_cells()))} cells")

@@ -1,0 +1,143 @@
+# ============================================================================
+# route.tcl - global and detailed routing, fill, routed timing
+# ============================================================================
+
+source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/clock_report.tcl
+
+# Settings of the layout tool's own, kept with the tool commands
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+  source $::env(LAYOUT_HOOKS)
+}
+
+# Port budgets follow the tree, so the SDC is read with the tree built
+set ::clock_tree_built 1
+set_mode flow
+read_stage $::env(IN_DB)
+set_propagated_clock [all_clocks]
+add_shift_mode
+
+set design      $::env(DESIGN_NAME)
+set out         $::env(OUT_DIR)
+set hold_margin $::env(HOLD_MARGIN)
+set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
+
+proc report_stage {title} {
+  puts "---- $title"
+  report_worst_slack -max -digits 1
+  report_tns -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -min -digits 1
+  report_design_area
+}
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+# Capacity kept back for the detailed router by layer. The lowest layers
+# carry the cells' pin access and the M1/M2 rails, the upper ones the clock
+# and the long nets; GLOBAL_ROUTE_ADJUSTMENTS holds the level's pairs.
+foreach {layer adjustment} $::env(GLOBAL_ROUTE_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Overflow stops the stage here, with the congestion report beside the log
+global_route -congestion_report_file $out/congestion.rpt
+report_wire_length -summary -global_route
+
+estimate_parasitics -global_routing
+report_stage "global route"
+report_clock_tree "at global route, before repair"
+
+# The tool's own clean-up of the tree on the global routes, where the hooks
+# give one, ahead of the repairs that would pad its skew with hold cells
+if {[info procs tree_hook] ne ""} {
+  global_route -start_incremental
+  tree_hook 50 $::env(CLOCK_SKEW) -global_routing
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  report_clock_tree "at global route, evened"
+}
+
+# ----------------------------------------------------------------------------
+# Repair on global routes
+# ----------------------------------------------------------------------------
+
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+report_stage "global route, repaired"
+report_clock_tree "at global route"
+
+# Detailed routing starts only with setup within 2 % of the period, since
+# later repairs recover little of a larger miss. SETUP_GUARD, a share of
+# the period, widens that for a trial route.
+set period [get_property [get_clocks core_clk] period]
+set guard 0.02
+if {[info exists ::env(SETUP_GUARD)]} {
+  set guard $::env(SETUP_GUARD)
+}
+if {[worst_slack -max] < -$guard * $period} {
+  error "setup misses by [format %.1f [expr {-[worst_slack -max]}]] ps at global route"
+}
+write_stage 6_1_global
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+# The platform has no diode cell, so violations are mended by layer jumps
+if {[check_antennas] > 0} {
+  repair_antennas -jumper_only
+  check_antennas
+}
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+detailed_route -output_drc $out/route_drc.rpt -droute_end_iter 64 -verbose 1
+puts "detailed route: [detailed_route_num_drvs] violations"
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+# Every row is filled, so that each n-well reaches a tap
+set fill_cells {}
+foreach flavour {R L SL} {
+  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${name}_ASAP7_75t_$flavour
+  }
+}
+filler_placement $fill_cells
+global_connect
+check_placement
+
+# ----------------------------------------------------------------------------
+# Final database, netlist and checks
+# ----------------------------------------------------------------------------
+
+# The database is written before extraction, which drops the router's patches
+write_stage $design
+write_verilog -remove_cells [get_lib_cells {TAPCELL* FILLER* DECAP*}] $out/$design.v
+drt::check_drc -output_file $out/drc.rpt
+
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $out/$design.spef
+read_spef $out/$design.spef
+
+report_stage "routed, extracted"
+report_clock_tree "routed"
+report_clock_skew -digits 1
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout}
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_wire_length -summary -detailed_route
