@@ -497,8 +497,13 @@ resource or their order could matter.
 Each reset is asserted asynchronously, and its minimum length is given in the
 *Track matcher core specification*, section 11. From the assertion on, the
 ports behind the reset neither accept nor offer a transfer, even with the clock
-stopped. The outcome of a reset of one domain alone at the ports is listed
-below.
+stopped. For a release placed just after a rising edge of its own clock,
+``seed_ready`` and ``hit_ready`` rise after the third rising edge of core_clk
+that follows the release of core_rst_n, and ``ring_in_ready`` rises after the
+seventh rising edge of ring_clk that follows the release of ring_rst_n and after
+the third or fourth one that follows a release of core_rst_n alone, depending on
+the phase of the two clocks. The outcome of a reset of one domain alone at the
+ports is listed below.
 
 .. list-table::
    :header-rows: 1

@@ -49,14 +49,14 @@ def layer_constants(z_layers, sigma=SIGMA, chi2max=CHI2_CUT):
     }
 
 
-def config_frames(z_layers, windows, tile_values, extra=()):
+def config_frames(z_layers, windows, tile_values, extra=(), tangents=STEREO_TAN):
     """Window table entries, layer z and stereo tangents, tile constants, then a commit."""
     frames = []
     for (layer, entry), half in sorted(windows.items()):
         frames.append(tm.frame_word(tm.OP_WRITE, tm.NODE_TOP, tm.REG_WIN + 16 * layer + entry, half))
     for layer in range(tm.LAYERS):
         frames.append(tm.frame_word(tm.OP_WRITE, tm.NODE_TOP, tm.REG_ZL + layer, z_layers[layer]))
-        frames.append(tm.frame_word(tm.OP_WRITE, tm.NODE_TOP, tm.REG_TANL + layer, STEREO_TAN[layer]))
+        frames.append(tm.frame_word(tm.OP_WRITE, tm.NODE_TOP, tm.REG_TANL + layer, tangents[layer]))
     frames.extend(extra)
     for address, value in sorted(tile_values.items()):
         frames.append(tm.frame_word(tm.OP_WRITE, tm.NODE_ALL, address, value))
@@ -416,6 +416,359 @@ def mixed_event_stale(rng, top, tag, older_layer2):
     return seeds, per_layer
 
 
+# ---------------------------------------------------------------- arithmetic corners
+
+# Layers far apart and a steep stereo angle on every layer, so that the low bits
+# of both extrapolation products reach the stored hits, and a chi-square form
+# with B * B > 4 * A * C, which goes negative where the two residuals agree.
+CORNER_Z = [21000, 29300, 47100, 65535]
+CORNER_TAN = [0x2000, 0x7FFF, -0x8000, -0x2000]
+CORNER_HALVES = [40, 48, 56, 64, 24, 100, 200, 255, 511, 600, 1000, 2047, 3000, 4000, 4094, 4095]
+CORNER_EXTREMES = [-32768, -32767, -2, -1, 0, 1, 32766, 32767]
+
+
+def corner_tables():
+    windows = {(layer, entry): half for layer in range(tm.LAYERS)
+               for entry, half in enumerate(CORNER_HALVES)}
+    span = CORNER_Z[3] - CORNER_Z[0]
+    tile_values = {
+        tm.REG_F1: round(65536 * (CORNER_Z[1] - CORNER_Z[0]) / span),
+        tm.REG_F2: round(65536 * (CORNER_Z[2] - CORNER_Z[0]) / span),
+        tm.REG_CA: 1000,
+        tm.REG_CB: -2047 & 0xFFF,
+        tm.REG_CC: 1000,
+        tm.REG_CHI2: 0xFFF,
+        tm.REG_SLOPE: 0xB6D3,
+        tm.REG_KQ: 0x0140,
+    }
+    return windows, tile_values
+
+
+def window_sectors(windows):
+    return [set(range(tm.sector(w.lo), tm.sector(w.hi) + 1)) for w in windows]
+
+
+def raw_hit(window, corrected):
+    """Stored coordinate of a hit whose stereo-corrected position is given, or None outside the window."""
+    u = corrected + window.off
+    if window.lo <= u <= window.hi and tm.sat16(u - window.off) == corrected:
+        return u
+    return None
+
+
+def fine_track(rng, top, table, tag, used):
+    """Eight hits a layer in tight clusters along one line, so that every pair predicts
+    into the middle clusters and the nearest hit and chi-square turn on the last bits.
+    None when no seed fits the free sectors."""
+    for _ in range(300):
+        seed = tm.Seed(x=rng.randint(-14000, 14000), y=rng.randint(-7000, 7000),
+                       tx=rng.randint(-1700, 1700), ty=rng.randint(-4095, 4095),
+                       z=rng.randint(-14000, 14000), tag=tag)
+        windows = tm.extrapolate(seed, top)
+        if any(abs(w.centre) > 31000 for w in windows):
+            continue
+        sectors = window_sectors(windows)
+        if any(sectors[layer] & used[layer] for layer in range(tm.LAYERS)):
+            continue
+        corrected = [w.centre - w.off for w in windows]
+        a = corrected[0] + rng.randint(-4, 4)
+        b = corrected[3] + rng.randint(-4, 4) - a
+        wanted = [8, 8, 8, 8] if rng.random() < 0.85 else [rng.randint(5, 9) for _ in range(4)]
+        clusters = [
+            [a + rng.randint(-6, 6) for _ in range(wanted[0])],
+            [a + ((b * table.f1) >> 16) + rng.randint(-12, 12) for _ in range(wanted[1])],
+            [a + ((b * table.f2) >> 16) + rng.randint(-12, 12) for _ in range(wanted[2])],
+            [a + b + rng.randint(-6, 6) for _ in range(wanted[3])],
+        ]
+        per_layer = [[raw_hit(w, h) for h in cluster] for w, cluster in zip(windows, clusters)]
+        if any(u is None for layer in per_layer for u in layer):
+            continue
+        for layer in range(tm.LAYERS):
+            used[layer] |= sectors[layer]
+        return seed, per_layer
+    return None
+
+
+def corner_seeds(rng, top, tag, used):
+    """Seeds at the ends of every field, whose windows saturate, with hits on and
+    beside the window edges."""
+    seeds = []
+    per_layer = [[] for _ in range(tm.LAYERS)]
+    fixed = [
+        (32767, 32767, 32767, 32767, -32768),
+        (-32768, -32768, -32768, -32768, -32768),
+        (32767, -32768, -32768, 32767, 32767),
+        (-32768, 32767, 32767, -32768, 32767),
+        (0, -32768, 0, 0, 0),
+        (0, 32767, 0, -1, -1),
+        (-20000, 30000, 1, -30000, -32768),
+        (20000, -30000, -1, 30000, 32767),
+    ]
+    while len(fixed) < 16:
+        fixed.append(tuple(rng.choice(CORNER_EXTREMES) for _ in range(5)))
+    for index, (x, y, tx, ty, z) in enumerate(fixed):
+        seed = tm.Seed(x=x, y=y, tx=tx, ty=ty, z=z, tag=tag + index)
+        windows = tm.extrapolate(seed, top)
+        for layer, w in enumerate(windows):
+            for u in (w.lo - 1, w.lo, (w.lo + w.hi) // 2, w.hi, w.hi + 1, -32768, 32767):
+                if -32768 <= u <= 32767:
+                    per_layer[layer].append(u)
+            used[layer] |= window_sectors(windows)[layer]
+        seeds.append(seed)
+    return seeds, per_layer
+
+
+def background(rng, per_layer, used, density):
+    """density hits a sector in every sector that no track window touches."""
+    for layer in range(tm.LAYERS):
+        for s in range(tm.SECTORS):
+            if s in used[layer]:
+                continue
+            base = (s << 10) - 32768
+            per_layer[layer] += [base + rng.randrange(1024) for _ in range(density)]
+
+
+def corner_event_fine(rng, top, table, tag, count, with_corners=False):
+    used = [set() for _ in range(tm.LAYERS)]
+    seeds = []
+    per_layer = [[] for _ in range(tm.LAYERS)]
+    if with_corners:
+        seeds, per_layer = corner_seeds(rng, top, tag, used)
+    while len(seeds) < count:
+        made = fine_track(rng, top, table, tag + len(seeds), used)
+        if made is None:
+            break
+        seeds.append(made[0])
+        for layer in range(tm.LAYERS):
+            per_layer[layer] += made[1][layer]
+    background(rng, per_layer, used, 1)
+    return seeds, per_layer
+
+
+def corner_event_short(rng, top, tag):
+    """One short track a sector, 2 to 5 enumeration cycles each, all 12-slot loads,
+    so the tiles take loads back to back while their lanes are still busy. Every
+    window has hits on its edges."""
+    seeds = []
+    per_layer = [[] for _ in range(tm.LAYERS)]
+    for s in range(1, tm.SECTORS - 1):
+        centre = (s << 10) - 32768 + 512 + rng.randint(-150, 150)
+        seed = tm.Seed(x=centre, y=rng.randint(-40, 40), tx=rng.randint(-5, 5),
+                       ty=rng.randint(-5, 5), z=rng.randint(-2000, 2000), tag=tag + len(seeds))
+        windows = tm.extrapolate(seed, top)
+        while True:
+            m, n = rng.randint(2, 5), rng.randint(2, 5)
+            if m * n > tm.LANES:
+                break
+        counts = [m, rng.randint(2, 3), rng.randint(2, 3), n]
+        for layer, w in enumerate(windows):
+            centre_h = w.centre - w.off
+            per_layer[layer] += edge_hits(w)
+            for _ in range(counts[layer] - 2):
+                per_layer[layer].append(raw_hit(w, centre_h + rng.randint(-30, 30)))
+        seeds.append(seed)
+    return seeds, per_layer
+
+
+def edge_hits(window):
+    """Hits on both window edges and just outside them, so that a window one LSB off
+    changes the candidates."""
+    return [u for u in (window.lo - 1, window.lo, window.hi, window.hi + 1) if -32768 <= u <= 32767]
+
+
+def middle_cluster(rng, prediction, rank, above, close):
+    """Eight sorted hits 2 to 4 apart whose rank-th one is nearest the prediction, from
+    above or below. A close neighbour on the other side lies 1 to 3 further away, so
+    that each pair's own prediction decides between the two on the last bits. Otherwise
+    it lies 10 to 12 further away and every pair takes the same hit from the same side."""
+    gap = rng.randint(3, 5) if close else rng.randint(5, 7)
+    apart = rng.randint(1, 3) if close else rng.randint(10, 12)
+    nearest = prediction + gap if above else prediction - gap
+    other = prediction - gap - apart if above else prediction + gap + apart
+    hits = [nearest]
+    low = high = nearest
+    if (rank > 0) if above else (rank < tm.CAND_DEPTH - 1):
+        hits.append(other)
+        low, high = min(nearest, other), max(nearest, other)
+    while sum(x < nearest for x in hits) < rank:
+        low -= rng.randint(2, 4)
+        hits.append(low)
+    while len(hits) < tm.CAND_DEPTH:
+        high += rng.randint(2, 4)
+        hits.append(high)
+    return sorted(hits)
+
+
+def corner_event_nearest(rng, top, table, tag, above):
+    """One track a sector with all four windows in that sector, tight outer clusters and
+    full middle layers. Layer 2's nearest hit lies above the predictions or below them
+    for the whole event and layer 1's on the other side, which keeps every chi-square sum
+    positive. The nearest ranks step through 0 to 7 with an offset that grows every
+    eight tracks, so that tiles taking every eighth track still see every rank."""
+    seeds = []
+    per_layer = [[] for _ in range(tm.LAYERS)]
+    for s in range(1, tm.SECTORS - 1):
+        number = len(seeds)
+        rank2 = (number + number // 8) % tm.CAND_DEPTH
+        rank1 = (3 * number + number // 8 + 1) % tm.CAND_DEPTH
+        for _ in range(100):
+            seed = tm.Seed(x=(s << 10) - 32768 + rng.randint(350, 670), y=rng.randint(-150, 150),
+                           tx=rng.randint(-5, 5), ty=rng.randint(-5, 5), z=rng.randint(-8000, 8000),
+                           tag=tag + number)
+            windows = tm.extrapolate(seed, top)
+            corrected = [w.centre - w.off for w in windows]
+            a = corrected[0] + rng.randint(-2, 2)
+            b = corrected[3] + rng.randint(-2, 2) - a
+            close = rng.random() < 0.5
+            clusters = [
+                [a + offset for offset in rng.sample(range(-4, 5), tm.CAND_DEPTH)],
+                middle_cluster(rng, a + ((b * table.f1) >> 16), rank1, not above, close),
+                middle_cluster(rng, a + ((b * table.f2) >> 16), rank2, above, close),
+                [a + b + offset for offset in rng.sample(range(-4, 5), tm.CAND_DEPTH)],
+            ]
+            hits = [[raw_hit(w, h) for h in cluster] for w, cluster in zip(windows, clusters)]
+            if all(u is not None and tm.sector(u) == s for layer in hits for u in layer):
+                break
+        else:
+            continue
+        seeds.append(seed)
+        for layer in range(tm.LAYERS):
+            per_layer[layer] += hits[layer]
+    return seeds, per_layer
+
+
+def sweep_seed(rng, top, tag, layer, s):
+    """A seed whose window in one layer starts in sector s, with one hit near each window
+    centre and hits on the edges of that layer's window."""
+    seed = tm.Seed(x=0, y=rng.randint(-40, 40), tx=rng.randint(-5, 5), ty=rng.randint(-5, 5),
+                   z=rng.randint(-2000, 2000), tag=tag)
+    target = (s << 10) - 32768 + rng.randint(0, 1000)
+    seed.x = tm.sat16(target - tm.extrapolate(seed, top)[layer].lo)
+    windows = tm.extrapolate(seed, top)
+    hits = [[tm.sat16(w.centre + rng.randint(-10, 10))] for w in windows]
+    hits[layer] += edge_hits(windows[layer])
+    return seed, hits
+
+
+def corner_event_sweep(rng, top, tag, density):
+    """Windows starting in every sector of every layer, in sector order after a lead of
+    other seeds, so that most look-ups come after the next event has written that sector
+    of the other buffer's index. Successive events differ in density, so their sector
+    index entries differ."""
+    seeds = []
+    per_layer = [[] for _ in range(tm.LAYERS)]
+    order = [(rng.randrange(tm.LAYERS), rng.randrange(tm.SECTORS)) for _ in range(40)]
+    order += [(layer, s) for s in range(tm.SECTORS) for layer in range(tm.LAYERS)]
+    for layer, s in order:
+        seed, hits = sweep_seed(rng, top, tag + len(seeds), layer, s)
+        seeds.append(seed)
+        for hit_layer, xs in enumerate(hits):
+            per_layer[hit_layer] += xs
+    background(rng, per_layer, [set() for _ in range(tm.LAYERS)], density)
+    return seeds, per_layer
+
+
+def make_corners(seed=41):
+    rng = random.Random(seed)
+    windows, tile_values = corner_tables()
+    frames = config_frames(CORNER_Z, windows, tile_values, tangents=CORNER_TAN)
+    registers = tm.Registers()
+    for word in frames:
+        registers.frame(word)
+    top = registers.top_active
+    table = registers.tile_table()
+
+    events = []
+    tag = 0x1000
+    makers = [
+        lambda tag: corner_event_fine(rng, top, table, tag, 48, with_corners=True),
+        lambda tag: corner_event_fine(rng, top, table, tag, 48),
+        lambda tag: corner_event_fine(rng, top, table, tag, 48),
+        lambda tag: corner_event_fine(rng, top, table, tag, 48),
+        lambda tag: corner_event_nearest(rng, top, table, tag, False),
+        lambda tag: corner_event_nearest(rng, top, table, tag, True),
+        lambda tag: corner_event_nearest(rng, top, table, tag, False),
+        lambda tag: corner_event_nearest(rng, top, table, tag, True),
+        lambda tag: corner_event_short(rng, top, tag),
+        lambda tag: corner_event_sweep(rng, top, tag, 0),
+        lambda tag: corner_event_sweep(rng, top, tag, 2),
+        lambda tag: corner_event_sweep(rng, top, tag, 0),
+    ]
+    for maker in makers:
+        seeds, per_layer = maker(tag)
+        tag += len(seeds)
+        events.append((seeds, per_layer))
+
+    # A last event of a third density, loaded while the one before is matched
+    per_layer = [[] for _ in range(tm.LAYERS)]
+    seeds = []
+    for index in range(8):
+        particle, made = random_seed(rng, tag + index, ty=rng.uniform(-0.1, 0.1))
+        seeds.append(made)
+    background(rng, per_layer, [set() for _ in range(tm.LAYERS)], 3)
+    events.append((seeds, per_layer))
+
+    seeds_out = []
+    hits_out = []
+    for number, (seeds, per_layer) in enumerate(events):
+        seeds_out += seed_beats(number, seeds)
+        hits_out += event_beats(rng, number, per_layer, holes=(number == 1))
+    return frames, seeds_out, hits_out, 0
+
+
+def corner_coverage(case, frames, beats):
+    """Counts of the arithmetic and index situations that the corners case must contain."""
+    registers = tm.Registers()
+    for word in frames:
+        registers.frame(word)
+    top = registers.top_active
+    table = registers.tile_table()
+    saturated = set()
+    slices = set()
+    negative = 0
+    full_middle = 0
+    cycles = set()
+    lookups = set()
+    for track in case.tracks:
+        if track.skipped:
+            continue
+        for layer, window in enumerate(track.windows):
+            lookups.add((track.position % 2, layer, tm.sector(window.lo)))
+        if len(track.buffers[1]) == 8 and len(track.buffers[2]) == 8:
+            full_middle += 1
+        cycles.add(track.cycles)
+        best = tm.best_select(track.buffers, table)
+        if best is not None:
+            _, i, j, lane = best
+            x0, x3 = track.buffers[0][i], track.buffers[3][j]
+            d = x3 - x0
+            p1 = x0 + ((d * table.f1) >> 16)
+            p2 = x0 + ((d * table.f2) >> 16)
+            s1 = tm.clamp(track.buffers[1][lane.rank1] - p1, -1023, 1023)
+            s2 = tm.clamp(track.buffers[2][lane.rank2] - p2, -1023, 1023)
+            if table.ca * s1 * s1 + table.cb * s1 * s2 + table.cc * s2 * s2 < 0:
+                negative += 1
+    for track_seed in (tm.Seed.decode(beat.data) for beat in beats if not beat.empty):
+        for layer in range(tm.LAYERS):
+            zl = top[tm.REG_ZL + layer]
+            tanl = tm.signed(top[tm.REG_TANL + layer], 16)
+            dz = zl - track_seed.z
+            slices.add((dz >> 12) & 0x3F)
+            xl = track_seed.x + ((track_seed.tx * dz) >> 12)
+            yl = track_seed.y + ((track_seed.ty * dz) >> 12)
+            off = (tm.sat16(yl) * tanl) >> 15
+            # off only passes its range upwards, at yl = tanl = -32768
+            for name, value in (("x", xl), ("y", yl), ("off", off)):
+                if value != tm.sat16(value):
+                    saturated.add(name + ("+" if value > 0 else "-"))
+    return {"tracks with 8 hits in both middle layers": full_middle,
+            "best pairs with a negative chi-square sum": negative,
+            "saturated extrapolation terms": sorted(saturated),
+            "distance slices dz[17:12]": len(slices),
+            "enumeration cycles": sorted(cycles),
+            "index look-ups (buffer, layer, sector)": len(lookups)}
+
+
 # ---------------------------------------------------------------- event-number rules
 
 def simple_event(rng, top, tag, count, extra_hits=1):
@@ -656,6 +1009,7 @@ MAKERS = {
     "workload": make_workload,
     "mixed": make_mixed,
     "events": make_events,
+    "corners": make_corners,
 }
 
 
@@ -687,6 +1041,16 @@ def main():
             require(name, any(track.result.overflow for track in case.tracks), "overflow")
         if name == "events":
             require(name, any(track.result.event_error for track in case.tracks), "event errors")
+        if name == "corners":
+            coverage = corner_coverage(case, frames, seeds)
+            for key, value in coverage.items():
+                print(f"{'':9s} {key}: {value}")
+            require(name, coverage["tracks with 8 hits in both middle layers"] >= 80, "full middle layers")
+            require(name, coverage["best pairs with a negative chi-square sum"] > 0, "negative sums")
+            require(name, len(coverage["saturated extrapolation terms"]) == 5, "saturation of x, y and off")
+            require(name, coverage["distance slices dz[17:12]"] >= 16, "distance slices")
+            require(name, {2, 3, 4, 5, 13} <= set(coverage["enumeration cycles"]), "short and full tracks")
+            require(name, coverage["index look-ups (buffer, layer, sector)"] == 512, "index look-ups")
 
 
 def require(name, condition, what):

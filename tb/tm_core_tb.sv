@@ -172,6 +172,7 @@ module tm_core_tb;
     ring_clk = 1'b0;
     tck      = 1'b0;
     core_cycle = 0;
+    tck_stretch_ns = 0.0;
   end
 
   task automatic wait_until(input real time_ns);
@@ -208,13 +209,19 @@ module tm_core_tb;
     end
   endtask
 
+  // tck_stretch_ns lengthens the next low phase once, which IEEE 1149.1 allows
+  real tck_stretch_ns;
+
   task automatic run_tck();
+    real low;
     wait_until(tck_phase);
     forever begin
       tck = 1'b1;
       #(TCK_PERIOD_NS / 2.0);
       tck = 1'b0;
-      #(TCK_PERIOD_NS / 2.0);
+      low = TCK_PERIOD_NS / 2.0 + tck_stretch_ns;
+      tck_stretch_ns = 0.0;
+      #(low);
     end
   endtask
 
@@ -822,6 +829,101 @@ module tm_core_tb;
     end
   endtask
 
+  // Every release is placed 50 ps after a rising edge of its own clock, and the
+  // ports behind it must open exactly as many rising edges later as the
+  // interface document states, counted from the first edge after the release.
+  localparam int CORE_RELEASE_EDGES = 3;
+  localparam int RING_RELEASE_EDGES = 7;
+
+  // After core_rst_n alone the ring FIFOs reopen through a crossing, so the
+  // count of ring_clk edges depends on the phase of the two clocks
+  localparam int RING_AFTER_CORE_MIN = 3;
+  localparam int RING_AFTER_CORE_MAX = 4;
+
+  real core_release_time;
+
+  task automatic release_core(input string what);
+    int seed_edges;
+    int hit_edges;
+    int edges;
+    @(posedge core_clk);
+    #0.05;
+    core_rst_n = 1'b1;
+    core_release_time = $realtime;
+    seed_edges = -1;
+    hit_edges  = -1;
+    edges      = 0;
+    while ((seed_edges < 0 || hit_edges < 0) && edges <= 200) begin
+      @(core_sample);
+      if (seed_ready && seed_edges < 0) seed_edges = edges;
+      if (hit_ready && hit_edges < 0)   hit_edges  = edges;
+      edges++;
+    end
+    if (seed_edges != CORE_RELEASE_EDGES || hit_edges != CORE_RELEASE_EDGES) begin
+      fail($sformatf("%s: seed_ready rose %0d and hit_ready %0d core_clk edges after the release, expected %0d (-1: not in 200)",
+                     what, seed_edges, hit_edges, CORE_RELEASE_EDGES));
+    end else if (verbose) begin
+      $display("%0.3f ns: %s: seed_ready and hit_ready rose %0d core_clk edges after the release", $realtime,
+               what, seed_edges);
+    end
+  endtask
+
+  // ring_in_ready is read at the falling edge after each rising edge
+  task automatic release_ring(input string what);
+    int edges;
+    @(posedge ring_clk);
+    #0.05;
+    ring_rst_n = 1'b1;
+    edges = 0;
+    while (edges <= 40) begin
+      @(posedge ring_clk);
+      edges++;
+      @(negedge ring_clk);
+      if (ring_in_ready) break;
+    end
+    if (edges != RING_RELEASE_EDGES) begin
+      fail($sformatf("%s: ring_in_ready rose %0d ring_clk edges after the release, expected %0d", what, edges,
+                     RING_RELEASE_EDGES));
+    end else if (verbose) begin
+      $display("%0.3f ns: %s: ring_in_ready rose %0d ring_clk edges after the release", $realtime, what, edges);
+    end
+  endtask
+
+  // Rising edges of ring_clk from the last core release until ring_in_ready is
+  // seen high at a falling edge, with ring_rst_n high throughout
+  task automatic check_ring_after_core(input string what);
+    int edges;
+    edges = 0;
+    while (edges <= 40) begin
+      @(posedge ring_clk);
+      if ($realtime > core_release_time) begin
+        edges++;
+      end
+      @(negedge ring_clk);
+      if (ring_in_ready && $realtime > core_release_time) break;
+    end
+    if (edges < RING_AFTER_CORE_MIN || edges > RING_AFTER_CORE_MAX) begin
+      fail($sformatf("%s: ring_in_ready rose %0d ring_clk edges after the release of core_rst_n, expected %0d or %0d",
+                     what, edges, RING_AFTER_CORE_MIN, RING_AFTER_CORE_MAX));
+    end else if (verbose) begin
+      $display("%0.3f ns: %s: ring_in_ready rose %0d ring_clk edges after the release of core_rst_n", $realtime,
+               what, edges);
+    end
+  endtask
+
+  // Asserts core_rst_n now and releases it after its minimum length
+  task automatic pulse_core_reset(input string what);
+    real start;
+    start = $realtime;
+    core_rst_n = 1'b0;
+    wait_until(start + CORE_RESET_NS);
+    core_release_time = 1.0e9;
+    fork
+      release_core(what);
+      check_ring_after_core(what);
+    join
+  endtask
+
   // All three resets from the start, released at unrelated times. The ports
   // are judged once the reset has reached every synchronizer, which takes
   // the first edges of each clock when the flops start in a random state.
@@ -839,8 +941,7 @@ module tm_core_tb;
     wait_until(CORE_RESET_NS + 12.31);
     ring_rst_n = 1'b1;
     wait_until(CORE_RESET_NS + 13.43);
-    core_rst_n = 1'b1;
-    wait_core_ready("power-on reset");
+    release_core("power-on reset");
     wait_ring_ready("power-on reset");
   endtask
 
@@ -971,18 +1072,10 @@ module tm_core_tb;
   // Runs: traffic
   // ==========================================================================
 
-  // Smoke run on the reset tables, with ring protocol and TAP basics
-  task automatic run_small();
+  // Reset values, a shadow write read back, unknown addresses and nodes
+  task automatic check_ring_registers();
     int id;
     logic [31:0] word;
-    power_on();
-    load_case("small");
-    configure();
-    start_pass(16'h0000);
-    finish_pass("small");
-    check_status_registers();
-
-    // Reset values, a shadow write read back, unknown addresses and nodes
     u_ring.read_check(NODE_TOP, REG_ZL, reset_value(NODE_TOP, REG_ZL), "top zl[0] after reset");
     u_ring.read_check(NODE_TOP, REG_TANL + 8'd2, reset_value(NODE_TOP, REG_TANL + 8'd2), "top tanl[2] after reset");
     u_ring.read_check(4'd1, REG_CHI2MAX, RESET_CHI2MAX, "tile 0 chi2max after reset");
@@ -1001,8 +1094,6 @@ module tm_core_tb;
     void'(u_ring.send(frame(OP_WRITE, NODE_TOP, REG_WIN + 8'h25, RESET_WIN)));
     void'(u_ring.send(frame(OP_WRITE, 4'd4, REG_F1, RESET_F1)));
     u_ring.wait_idle(20000.0);
-
-    u_tap.check_idcode();
   endtask
 
   // Sustained full-window workload: steady-state tracks a million cycles
@@ -1137,6 +1228,15 @@ module tm_core_tb;
       end
     end
     check_status_registers();
+
+    // Arithmetic corners on tables of their own, then a commit, which waits
+    // for every tile to have all its buffers back
+    load_case("corners");
+    configure();
+    start_pass(16'h0000);
+    finish_pass("corners");
+    check_status_registers();
+    commit_tables("commit after the corners");
   endtask
 
   // Event-number faults, with gaps on both streams and result back-pressure
@@ -1217,9 +1317,11 @@ module tm_core_tb;
     #0.01;
     id = u_ring.send(frame(OP_READ, 4'd1, REG_CHI2MAX, 16'h0000), 1'b1, RESET_CHI2MAX);
     wait_until(start + CORE_RESET_NS);
-    core_rst_n = 1'b1;
-
-    wait_core_ready("core_rst_n");
+    core_release_time = 1.0e9;
+    fork
+      release_core("core_rst_n in mid-traffic");
+      check_ring_after_core("core_rst_n in mid-traffic");
+    join
     finish_pass("small after core_rst_n");
     u_ring.wait_returned(id, 20000.0, word);
     u_ring.wait_idle(20000.0);
@@ -1281,8 +1383,7 @@ module tm_core_tb;
       came_back = u_ring.returned.exists(id);
       read_id = u_ring.send(frame(OP_READ, NODE_TOP, REG_WIN + 8'h3F, 16'h0000));
       wait_until(start + RING_RESET_NS);
-      ring_rst_n = 1'b1;
-      wait_ring_ready("ring_rst_n");
+      release_ring($sformatf("ring_rst_n %0d", k));
       u_ring.wait_returned(read_id, 20000.0, word);
       data = frame_data(word);
       came_back = came_back || u_ring.returned.exists(id);
@@ -1396,8 +1497,7 @@ module tm_core_tb;
     stop_traffic_loop();
     @(core_sample);
     #0.29;
-    pulse_resets(1'b1, 1'b0, 1'b0);
-    wait_core_ready("core_rst_n after trst_n");
+    pulse_core_reset("core_rst_n after trst_n");
     start_pass(flip);
     finish_pass("small after trst_n and core_rst_n");
   endtask
@@ -1449,14 +1549,12 @@ module tm_core_tb;
     #(TCK_PERIOD_NS + 1.0);
     u_tap.tms = 1'b1;
     wait_until(start + CORE_RESET_NS);
-    core_rst_n = 1'b1;
-    ring_rst_n = 1'b1;
-    trst_n     = 1'b1;
+    trst_n = 1'b1;
 
     fork
       u_tap.check_idcode();
-      wait_core_ready("every reset");
-      wait_ring_ready("every reset");
+      release_core("every reset, core_rst_n");
+      release_ring("every reset, ring_rst_n");
     join
     finish_pass("small after every reset");
     u_ring.wait_returned(id, 20000.0, word);
@@ -1507,8 +1605,7 @@ module tm_core_tb;
     #1.13;
     ring_rst_n = 1'b1;
     #2.71;
-    core_rst_n = 1'b1;
-    wait_core_ready("reset after a random start");
+    release_core("reset after a random start");
     wait_ring_ready("reset after a random start");
 
     load_case("small");
@@ -1613,8 +1710,7 @@ module tm_core_tb;
     u_tap.load_ir(IR_BYPASS);
     @(core_sample);
     #0.23;
-    pulse_resets(1'b1, 1'b0, 1'b0);
-    wait_core_ready("core_rst_n after SCAN_MODE");
+    pulse_core_reset("core_rst_n after SCAN_MODE");
 
     // BIST on the idle core
     u_tap.bist_start();
@@ -1645,8 +1741,7 @@ module tm_core_tb;
     check_bist_pass(status, "BIST status read again");
     @(core_sample);
     #0.31;
-    pulse_resets(1'b1, 1'b0, 1'b0);
-    wait_core_ready("core_rst_n after BIST");
+    pulse_core_reset("core_rst_n after BIST");
     u_tap.bist_status(status);
     if (status != 16'h0000) begin
       fail($sformatf("BIST status %04h after core_rst_n, expected 0000", status));
@@ -1745,13 +1840,182 @@ module tm_core_tb;
   endtask
 
   // ==========================================================================
+  // Runs: BIST with stuck SRAM bits
+  // ==========================================================================
+
+  // First failure of March C- for the +sram_fault list. A bit stuck at 1 fails
+  // the read of 0 in up(r0,w1) and a bit stuck at 0 the read of 1 in
+  // up(r1,w0), both at the fault's address, so the earliest read wins, then
+  // the lowest SRAM number {buffer, copy, layer}. Bank b holds copy b / 4 of
+  // layer b % 4, and its g_sram[k] is buffer k.
+  function automatic bit expected_bist_failure(output logic [3:0] index, output logic [7:0] address,
+                                               output int count);
+    sram_fault_list_t faults;
+    int bank_at;
+    int buffer_at;
+    int number;
+    int key;
+    int best;
+    faults = sram_faults();
+    count  = faults.size();
+    best   = -1;
+    index   = '0;
+    address = '0;
+    foreach (faults[i]) begin
+      bank_at   = text_find(faults[i].path, "u_bank_");
+      buffer_at = text_find(faults[i].path, "g_sram[");
+      if (bank_at < 0 || buffer_at < 0 || faults[i].address > 255 || faults[i].bit_index > 127) begin
+        fail($sformatf("+sram_fault %s:%0d:%0d names no SRAM bit of the form u_bank_B.g_sram[K]",
+                       faults[i].path, faults[i].address, faults[i].bit_index));
+        return 1'b0;
+      end
+      number = 8 * faults[i].path.substr(buffer_at + 7, buffer_at + 7).atoi()
+             + faults[i].path.substr(bank_at + 7, bank_at + 7).atoi();
+      key = (((faults[i].value ? 1 : 2) * 256 + faults[i].address) * 16) + number;
+      if (best < 0 || key < best) begin
+        best    = key;
+        index   = 4'(number);
+        address = 8'(faults[i].address);
+      end
+    end
+    return best >= 0;
+  endfunction
+
+  real ports_reopened;
+
+  // Time at which seed_ready rises again after the ports close for a BIST run
+  task automatic watch_reopen();
+    int cycles;
+    ports_reopened = -1.0;
+    cycles = 0;
+    while (seed_ready && cycles < 2000) begin
+      @(core_sample);
+      cycles++;
+    end
+    while (!seed_ready && cycles < 20000) begin
+      @(core_sample);
+      cycles++;
+    end
+    ports_reopened = seed_ready ? $realtime : 0.0;
+  endtask
+
+  task automatic wait_reopen(input string what);
+    while (ports_reopened < 0.0) begin
+      @(core_sample);
+    end
+    if (ports_reopened == 0.0) begin
+      fatal($sformatf("%s: seed_ready did not close and open again around the BIST run", what));
+    end
+  endtask
+
+  // BIST through the TAP with stuck bits in one copy of a bank pair and in a
+  // second SRAM later in the march, then a run without faults, with a second
+  // request arriving in the last cycles of the run
+  task automatic run_bist_fault();
+    logic [15:0] status;
+    logic [15:0] want;
+    logic [3:0]  index;
+    logic [7:0]  address;
+    int          faults;
+    real         requested;
+    real         span;
+    real         target;
+    real         late;
+    logic        unused;
+    power_on();
+    load_case("small");
+    configure();
+    start_pass(16'h0000);
+    finish_pass("small");
+    check_status_registers();
+    check_ring_registers();
+    u_tap.check_idcode();
+
+    if (!expected_bist_failure(index, address, faults) || faults == 0) begin
+      fatal("bist_fault: the run needs +sram_fault");
+    end
+    if (sram_fault_matches != faults) begin
+      fatal($sformatf("bist_fault: %0d SRAM models took the %0d faults, expected one each", sram_fault_matches,
+                      faults));
+    end
+    want = {2'b00, address, index, 1'b1, 1'b1};
+
+    // Faults on: done, fail, the first failing SRAM and address exactly
+    fork
+      watch_reopen();
+    join_none
+    u_tap.bist_start();
+    requested = $realtime - 0.5;
+    u_tap.bist_status(status);
+    if (status != 16'h4000) begin
+      fail($sformatf("BIST status %04h right after the request, expected 4000 (running)", status));
+    end
+    wait_bist_done(60, status);
+    if (status != want) begin
+      fail($sformatf("BIST with faults: status %04h, expected %04h (done, fail, SRAM %0d, address %0d)", status,
+                     want, index, address));
+    end
+    wait_reopen("BIST with faults");
+    span = ports_reopened - requested;
+    $display("%0.3f ns: BIST with %0d faults: status %04h, ports open again %0.0f core cycles after the request",
+             $realtime, faults, status, span / core_period);
+
+    // Faults off, and a second request whose pulse rises about 40 cycles
+    // before the ports open and is held 60 ns longer by a slow tck period
+    sram_faults_on = 1'b0;
+    fork
+      watch_reopen();
+    join_none
+    u_tap.bist_start();
+    requested = $realtime - 0.5;
+    target    = requested + span - 40.0 * core_period;
+    u_tap.step(1'b1, 1'b0, unused);
+    u_tap.step(1'b0, 1'b0, unused);
+    u_tap.step(1'b0, 1'b0, unused);
+    u_tap.step(1'b1, 1'b1, unused);
+    u_tap.step(1'b0, 1'b0, unused);
+    while ($realtime - 0.5 + 4.0 * TCK_PERIOD_NS <= target) begin
+      u_tap.step(1'b0, 1'b0, unused);
+    end
+    u_tap.step(1'b1, 1'b0, unused);
+    u_tap.step(1'b1, 1'b0, unused);
+    u_tap.step(1'b0, 1'b0, unused);
+    tck_stretch_ns = 60.0;
+    late = $realtime - 0.5;
+    wait_reopen("BIST without faults");
+    $display("%0.3f ns: second request %0.0f core cycles before the ports opened", $realtime,
+             (ports_reopened - late) / core_period);
+
+    // The request in the run's last cycles starts nothing, and the status of
+    // the clean run replaces that of the failing one
+    fork
+      u_tap.bist_status(status);
+      begin
+        repeat (3000) begin
+          @(core_sample);
+          if (!seed_ready) begin
+            fail("seed_ready dropped again after the BIST run: the request during the run started another");
+            break;
+          end
+        end
+      end
+    join
+    if (status != 16'h0001) begin
+      fail($sformatf("BIST without faults after a failing run: status %04h, expected 0001 (done only)", status));
+    end
+
+    start_pass(pick_tag_flip());
+    finish_pass("small after the BIST runs");
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
   initial begin
     errors    = 0;
     seed      = 1;
-    test_name = "small";
+    test_name = "workload";
     case_root = "tests/cases";
     core_period = 0.66667;
     void'($value$plusargs("test=%s", test_name));
@@ -1789,7 +2053,6 @@ module tm_core_tb;
     join_none
 
     case (test_name)
-      "small":          run_small();
       "workload":       run_workload();
       "mixed":          run_mixed();
       "events":         run_events();
@@ -1801,6 +2064,7 @@ module tm_core_tb;
       "commit":         run_commit();
       "tap":            run_tap();
       "bist_midstream": run_bist_midstream();
+      "bist_fault":     run_bist_fault();
       default:          fail($sformatf("unknown run %s", test_name));
     endcase
     core_cycles(20);

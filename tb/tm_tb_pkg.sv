@@ -79,6 +79,69 @@ package tm_tb_pkg;
   localparam int BIST_FAIL    = 1;
   localparam int BIST_RUNNING = 14;
 
+  // ---------------------------------------------------------------- SRAM faults
+  // +sram_fault=PATH:ADDRESS:BIT:VALUE[,PATH:ADDRESS:BIT:VALUE...] sticks one
+  // bit of one word at VALUE in every SRAM model whose instance path contains
+  // PATH. The faults act while sram_faults_on is set.
+  typedef struct {
+    string path;
+    int    address;
+    int    bit_index;
+    logic  value;
+  } sram_fault_t;
+
+  typedef sram_fault_t sram_fault_list_t[$];
+
+  bit sram_faults_on      = 1'b1;
+  int sram_fault_matches  = 0;
+
+  // Position of part in text, or -1
+  function automatic int text_find(input string text, input string part);
+    for (int i = 0; i + part.len() <= text.len(); i++) begin
+      if (text.substr(i, i + part.len() - 1) == part) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic sram_fault_list_t sram_faults();
+    sram_fault_list_t faults;
+    sram_fault_t      fault;
+    string            text;
+    string            fields [4];
+    int               field;
+    int               start;
+    if (!$value$plusargs("sram_fault=%s", text)) begin
+      return faults;
+    end
+    text  = {text, ","};
+    field = 0;
+    start = 0;
+    for (int i = 0; i < text.len(); i++) begin
+      if (text.getc(i) == ":" || text.getc(i) == ",") begin
+        if (field < 4) begin
+          fields[field] = text.substr(start, i - 1);
+        end
+        field++;
+        start = i + 1;
+      end
+      if (text.getc(i) == ",") begin
+        if (field != 4) begin
+          $display("BENCH FAIL +sram_fault entry %0d does not read PATH:ADDRESS:BIT:VALUE", faults.size());
+        end else begin
+          fault.path      = fields[0];
+          fault.address   = fields[1].atoi();
+          fault.bit_index = fields[2].atoi();
+          fault.value     = 1'(fields[3].atoi());
+          faults.push_back(fault);
+        end
+        field = 0;
+      end
+    end
+    return faults;
+  endfunction
+
   typedef enum logic [3:0] {
     TAP_RESET,
     TAP_IDLE,

@@ -27,20 +27,52 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.66667, "target_ns": 0.66667},
-    {"port": "ring_clk", "period_ns": 8, "target_ns": 8},
-    {"port": "tck", "period_ns": 20, "target_ns": 20}
+    {
+      "port": "core_clk",
+      "period_ns": 0.66667,
+      "target_ns": 0.66667
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 8,
+      "target_ns": 8
+    },
+    {
+      "port": "tck",
+      "period_ns": 20,
+      "target_ns": 20
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "ring_rst_n", "active": "low", "sync": false},
-    {"port": "trst_n", "active": "low", "sync": false}
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "trst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "tm_core_tb",
-    "files": ["tb/models/*.sv", "tb/tm_tb_pkg.sv", "tb/tm_tb_ring.sv", "tb/tm_tb_tap.sv", "tb/tm_core_tb.sv"],
+    "files": [
+      "tb/tm_tb_pkg.sv",
+      "tb/models/*.sv",
+      "tb/tm_tb_ring.sv",
+      "tb/tm_tb_tap.sv",
+      "tb/tm_core_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "plusargs": [
       "+test=workload",
       "+test=mixed",
@@ -53,14 +85,31 @@
       "+test=commit",
       "+test=tap",
       "+test=bist_midstream",
-      "+test=small"
-    ]
+      "+test=bist_fault +sram_fault=u_bank_5.g_sram[1]:44:77:1,u_bank_7.g_sram[1]:44:3:1,u_bank_2.g_sram[0]:17:120:0"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/tm_model.py",
-  "macros": ["fakeram_256x128", "tm_tile"],
+  "macros": [
+    "fakeram_256x128",
+    "tm_tile"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/tm_core.sdc"]},
-  "goal": {"figure": "bench_tracks_per_mcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Testing fine-grained VLSI arrays with restricted boundary access"]}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/tm_core.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_tracks_per_mcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Testing fine-grained VLSI arrays with restricted boundary access"
+    ]
+  }
 }

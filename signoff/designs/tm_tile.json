@@ -12,9 +12,17 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.66667, "target_ns": 0.66667}
+    {
+      "port": "core_clk",
+      "period_ns": 0.66667,
+      "target_ns": 0.66667
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "tm_core_tb",
     "instance": "dut.u_tile_0",
@@ -34,14 +42,16 @@
       "rtl/tm_xbar.sv",
       "rtl/tm_merge.sv",
       "rtl/tm_core.sv",
-      "tb/models/*.sv",
       "tb/tm_tb_pkg.sv",
+      "tb/models/*.sv",
       "tb/tm_tb_ring.sv",
       "tb/tm_tb_tap.sv",
       "tb/tm_core_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "plusargs": [
       "+test=workload",
       "+test=mixed",
@@ -54,14 +64,27 @@
       "+test=commit",
       "+test=tap",
       "+test=bist_midstream",
-      "+test=small"
-    ]
+      "+test=bist_fault +sram_fault=u_bank_5.g_sram[1]:44:77:1,u_bank_7.g_sram[1]:44:3:1,u_bank_2.g_sram[0]:17:120:0"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/tm_model.py",
-  "macros": ["fakeram_256x128"],
+  "macros": [
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/tm_tile.sdc"]},
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/tm_tile.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": ["Testing fine-grained VLSI arrays with restricted boundary access"]}
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Testing fine-grained VLSI arrays with restricted boundary access"
+    ]
+  }
 }

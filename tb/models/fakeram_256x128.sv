@@ -2,7 +2,9 @@
 // fakeram_256x128.sv - behavioural model of the 256x128 SRAM macro
 // ============================================================================
 
-module fakeram_256x128 (
+module fakeram_256x128
+  import tm_tb_pkg::*;
+(
   input  logic         clk,
   input  logic         ce_in,
   input  logic         we_in,
@@ -13,13 +15,46 @@ module fakeram_256x128 (
 
   logic [127:0] mem [0:255];
 
+  // Stuck bits of this instance
+  int   fault_address [$];
+  int   fault_bit     [$];
+  logic fault_value   [$];
+
+  initial begin
+    sram_fault_list_t faults;
+    string here;
+    here   = $sformatf("%m");
+    faults = sram_faults();
+    foreach (faults[i]) begin
+      if (text_find(here, faults[i].path) >= 0) begin
+        fault_address.push_back(faults[i].address);
+        fault_bit.push_back(faults[i].bit_index);
+        fault_value.push_back(faults[i].value);
+        sram_fault_matches++;
+      end
+    end
+  end
+
+  function automatic logic [127:0] read_word(input logic [7:0] address);
+    logic [127:0] word;
+    word = mem[address];
+    if (sram_faults_on) begin
+      foreach (fault_address[i]) begin
+        if (fault_address[i] == int'(address)) begin
+          word[fault_bit[i]] = fault_value[i];
+        end
+      end
+    end
+    return word;
+  endfunction
+
   // A write replaces the word, where the kit's own model ORs it into the old one
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (ce_in) begin
       if (we_in) begin
         mem[addr_in] <= wd_in;
       end
-      rd_out <= mem[addr_in];
+      rd_out <= read_word(addr_in);
     end else begin
       rd_out <= 'x;
     end
