@@ -545,6 +545,27 @@ def corner_event_fine(rng, top, table, tag, count, with_corners=False):
     return seeds, per_layer
 
 
+def on_step(product, below):
+    """True when product >>> 12 lies within 48 of a step, below it or just past it."""
+    fraction = product & 0xFFF
+    return fraction >= 4096 - 48 if below else fraction < 48
+
+
+def step_slopes(rng, zl, below):
+    """Small slopes and a z that put tx * dz and ty * dz of one layer within 48 of a step
+    of the shift by 12, on opposite sides, so that an error in the last bits of either
+    product moves the window of that layer by one."""
+    while True:
+        z = rng.randint(-2000, 2000)
+        dz = zl - z
+        tx = rng.choice([-5, -4, -3, -2, -1, 1, 2, 3, 4, 5])
+        if not on_step(tx * dz, below):
+            continue
+        slopes = [ty for ty in range(-8, 9) if ty and on_step(ty * dz, not below)]
+        if slopes:
+            return tx, rng.choice(slopes), z
+
+
 def corner_event_short(rng, top, tag):
     """One short track a sector, 2 to 5 enumeration cycles each, all 12-slot loads,
     so the tiles take loads back to back while their lanes are still busy. Every
@@ -553,8 +574,8 @@ def corner_event_short(rng, top, tag):
     per_layer = [[] for _ in range(tm.LAYERS)]
     for s in range(1, tm.SECTORS - 1):
         centre = (s << 10) - 32768 + 512 + rng.randint(-150, 150)
-        seed = tm.Seed(x=centre, y=rng.randint(-40, 40), tx=rng.randint(-5, 5),
-                       ty=rng.randint(-5, 5), z=rng.randint(-2000, 2000), tag=tag + len(seeds))
+        tx, ty, z = step_slopes(rng, top[tm.REG_ZL + s % tm.LAYERS], s % 8 < 4)
+        seed = tm.Seed(x=centre, y=rng.randint(-40, 40), tx=tx, ty=ty, z=z, tag=tag + len(seeds))
         windows = tm.extrapolate(seed, top)
         while True:
             m, n = rng.randint(2, 5), rng.randint(2, 5)
@@ -637,16 +658,17 @@ def corner_event_nearest(rng, top, table, tag, above):
     return seeds, per_layer
 
 
-def sweep_seed(rng, top, tag, layer, s):
+def sweep_seed(rng, top, tag, layer, s, edges):
     """A seed whose window in one layer starts in sector s, with one hit near each window
-    centre and hits on the edges of that layer's window."""
-    seed = tm.Seed(x=0, y=rng.randint(-40, 40), tx=rng.randint(-5, 5), ty=rng.randint(-5, 5),
-                   z=rng.randint(-2000, 2000), tag=tag)
+    centre, and hits on the edges of that layer's window if asked for."""
+    tx, ty, z = step_slopes(rng, top[tm.REG_ZL + layer], s % 8 < 4)
+    seed = tm.Seed(x=0, y=rng.randint(-40, 40), tx=tx, ty=ty, z=z, tag=tag)
     target = (s << 10) - 32768 + rng.randint(0, 1000)
     seed.x = tm.sat16(target - tm.extrapolate(seed, top)[layer].lo)
     windows = tm.extrapolate(seed, top)
     hits = [[tm.sat16(w.centre + rng.randint(-10, 10))] for w in windows]
-    hits[layer] += edge_hits(windows[layer])
+    if edges:
+        hits[layer] += edge_hits(windows[layer])
     return seed, hits
 
 
@@ -659,8 +681,9 @@ def corner_event_sweep(rng, top, tag, density):
     per_layer = [[] for _ in range(tm.LAYERS)]
     order = [(rng.randrange(tm.LAYERS), rng.randrange(tm.SECTORS)) for _ in range(40)]
     order += [(layer, s) for s in range(tm.SECTORS) for layer in range(tm.LAYERS)]
+    # Edge hits go to every fourth window only, which keeps most loads at 12 slots
     for layer, s in order:
-        seed, hits = sweep_seed(rng, top, tag + len(seeds), layer, s)
+        seed, hits = sweep_seed(rng, top, tag + len(seeds), layer, s, (layer + s) % 4 == 0)
         seeds.append(seed)
         for hit_layer, xs in enumerate(hits):
             per_layer[hit_layer] += xs

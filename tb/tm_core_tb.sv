@@ -804,20 +804,6 @@ module tm_core_tb;
   // Resets and set-up
   // ==========================================================================
 
-  // Waits for the stream ports to become ready after a release
-  task automatic wait_core_ready(input string what);
-    int cycles;
-    cycles = 0;
-    while (!(seed_ready && hit_ready) && cycles < 200) begin
-      @(core_sample);
-      cycles++;
-    end
-    if (!(seed_ready && hit_ready)) begin
-      fail($sformatf("%s: seed_ready %0b hit_ready %0b still low 200 cycles after the release",
-                     what, seed_ready, hit_ready));
-    end
-  endtask
-
   task automatic wait_ring_ready(input string what);
     real limit;
     limit = $realtime + 40.0 * RING_PERIOD_NS;
@@ -829,8 +815,8 @@ module tm_core_tb;
     end
   endtask
 
-  // Every release is placed 50 ps after a rising edge of its own clock, and the
-  // ports behind it must open exactly as many rising edges later as the
+  // A checked release is placed 50 ps after a rising edge of its own clock, and
+  // the ports behind it must open exactly as many rising edges later as the
   // interface document states, counted from the first edge after the release.
   localparam int CORE_RELEASE_EDGES = 3;
   localparam int RING_RELEASE_EDGES = 7;
