@@ -69,6 +69,9 @@ ci-sources-%:
 $(foreach level,$(CI_LEVELS), \
   $(eval ci-early-$(level) ci-floorplan-$(level) ci-chains-$(level): build/$(level)/place/$(level).def))
 
+# The top is read with the tile's abstract and every corner's timing view
+ci-early-tm_core: views-tile
+
 ci-early-%:
 	$(call ci_step,early-$*,signoff run signoff/$*.toml --early $<)
 

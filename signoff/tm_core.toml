@@ -21,7 +21,7 @@ name = "fakeram_256x128"
 [[macro]]
 name = "tm_tile"
 lef  = "build/tm_tile/views/tm_tile.lef"
-gds  = "build/tm_tile/views/tm_tile.gds"
+gds  = "build/tm_tile/final/tm_tile.gds"
 lib  = { slow = "build/tm_tile/views/tm_tile_SS.lib", typical = "build/tm_tile/views/tm_tile_TT.lib", fast = "build/tm_tile/views/tm_tile_FF.lib" }
 
 # ----------------------------------------------------------------------------
