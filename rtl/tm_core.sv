@@ -131,6 +131,9 @@ module tm_core
   logic [TILES:0]           chain_valid;
   logic [TILES:0]           chain_first;
   logic [TILES:0][7:0]      chain_data;
+  logic                     hop_valid_q;
+  logic                     hop_first_q;
+  logic [7:0]               hop_data_q;
   logic                     commit_done;
   logic                     commit_req;
   logic                     commit_go;
@@ -481,19 +484,21 @@ module tm_core
   logic [BANKS-1:0]      bank_req_keep_q;
   logic [BANKS-1:0]      bank_req_last_q;
   logic [2:0]            bank_req_rot_q;
-  logic                  bank_wr_valid_q;
-  logic [1:0]            bank_wr_layer_q;
-  logic                  bank_wr_buf_q;
-  logic [7:0]            bank_wr_addr_q;
-  logic [WORD_W-1:0]     bank_wr_data_q;
+  // The write port is registered twice, once for the west four banks and
+  // once for the east four, so that no write wire spans the whole spine.
+  logic [1:0]            bank_wr_valid_q;
+  logic [1:0][1:0]       bank_wr_layer_q;
+  logic [1:0]            bank_wr_buf_q;
+  logic [1:0][7:0]       bank_wr_addr_q;
+  logic [1:0][WORD_W-1:0] bank_wr_data_q;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_sync_n) begin
       bank_req_valid_q <= '0;
-      bank_wr_valid_q  <= 1'b0;
+      bank_wr_valid_q  <= '0;
     end else begin
       bank_req_valid_q <= req_valid;
-      bank_wr_valid_q  <= wr_valid;
+      bank_wr_valid_q  <= {2{wr_valid}};
     end
   end
 
@@ -515,10 +520,10 @@ module tm_core
   );
 
   always_ff @(posedge write_clk) begin
-    bank_wr_layer_q <= wr_layer;
-    bank_wr_buf_q   <= wr_buf;
-    bank_wr_addr_q  <= wr_addr;
-    bank_wr_data_q  <= wr_data;
+    bank_wr_layer_q <= {2{wr_layer}};
+    bank_wr_buf_q   <= {2{wr_buf}};
+    bank_wr_addr_q  <= {2{wr_addr}};
+    bank_wr_data_q  <= {2{wr_data}};
   end
 
   // Descriptors: one register a tile column, shared by its south and north tile
@@ -589,11 +594,11 @@ module tm_core
     .req_addr  (bank_req_addr_q[0]),
     .req_keep  (bank_req_keep_q[0]),
     .req_last  (bank_req_last_q[0]),
-    .wr_valid  (bank_wr_valid_q),
-    .wr_layer  (bank_wr_layer_q),
-    .wr_buf    (bank_wr_buf_q),
-    .wr_addr   (bank_wr_addr_q),
-    .wr_data   (bank_wr_data_q),
+    .wr_valid  (bank_wr_valid_q[0]),
+    .wr_layer  (bank_wr_layer_q[0]),
+    .wr_buf    (bank_wr_buf_q[0]),
+    .wr_addr   (bank_wr_addr_q[0]),
+    .wr_data   (bank_wr_data_q[0]),
     .bist_en   (bist_en),
     .bist_ce   (bist_ce),
     .bist_we   (bist_we),
@@ -618,11 +623,11 @@ module tm_core
     .req_addr  (bank_req_addr_q[1]),
     .req_keep  (bank_req_keep_q[1]),
     .req_last  (bank_req_last_q[1]),
-    .wr_valid  (bank_wr_valid_q),
-    .wr_layer  (bank_wr_layer_q),
-    .wr_buf    (bank_wr_buf_q),
-    .wr_addr   (bank_wr_addr_q),
-    .wr_data   (bank_wr_data_q),
+    .wr_valid  (bank_wr_valid_q[0]),
+    .wr_layer  (bank_wr_layer_q[0]),
+    .wr_buf    (bank_wr_buf_q[0]),
+    .wr_addr   (bank_wr_addr_q[0]),
+    .wr_data   (bank_wr_data_q[0]),
     .bist_en   (bist_en),
     .bist_ce   (bist_ce),
     .bist_we   (bist_we),
@@ -647,11 +652,11 @@ module tm_core
     .req_addr  (bank_req_addr_q[2]),
     .req_keep  (bank_req_keep_q[2]),
     .req_last  (bank_req_last_q[2]),
-    .wr_valid  (bank_wr_valid_q),
-    .wr_layer  (bank_wr_layer_q),
-    .wr_buf    (bank_wr_buf_q),
-    .wr_addr   (bank_wr_addr_q),
-    .wr_data   (bank_wr_data_q),
+    .wr_valid  (bank_wr_valid_q[0]),
+    .wr_layer  (bank_wr_layer_q[0]),
+    .wr_buf    (bank_wr_buf_q[0]),
+    .wr_addr   (bank_wr_addr_q[0]),
+    .wr_data   (bank_wr_data_q[0]),
     .bist_en   (bist_en),
     .bist_ce   (bist_ce),
     .bist_we   (bist_we),
@@ -676,11 +681,11 @@ module tm_core
     .req_addr  (bank_req_addr_q[3]),
     .req_keep  (bank_req_keep_q[3]),
     .req_last  (bank_req_last_q[3]),
-    .wr_valid  (bank_wr_valid_q),
-    .wr_layer  (bank_wr_layer_q),
-    .wr_buf    (bank_wr_buf_q),
-    .wr_addr   (bank_wr_addr_q),
-    .wr_data   (bank_wr_data_q),
+    .wr_valid  (bank_wr_valid_q[0]),
+    .wr_layer  (bank_wr_layer_q[0]),
+    .wr_buf    (bank_wr_buf_q[0]),
+    .wr_addr   (bank_wr_addr_q[0]),
+    .wr_data   (bank_wr_data_q[0]),
     .bist_en   (bist_en),
     .bist_ce   (bist_ce),
     .bist_we   (bist_we),
@@ -705,11 +710,11 @@ module tm_core
     .req_addr  (bank_req_addr_q[4]),
     .req_keep  (bank_req_keep_q[4]),
     .req_last  (bank_req_last_q[4]),
-    .wr_valid  (bank_wr_valid_q),
-    .wr_layer  (bank_wr_layer_q),
-    .wr_buf    (bank_wr_buf_q),
-    .wr_addr   (bank_wr_addr_q),
-    .wr_data   (bank_wr_data_q),
+    .wr_valid  (bank_wr_valid_q[1]),
+    .wr_layer  (bank_wr_layer_q[1]),
+    .wr_buf    (bank_wr_buf_q[1]),
+    .wr_addr   (bank_wr_addr_q[1]),
+    .wr_data   (bank_wr_data_q[1]),
     .bist_en   (bist_en),
     .bist_ce   (bist_ce),
     .bist_we   (bist_we),
@@ -734,11 +739,11 @@ module tm_core
     .req_addr  (bank_req_addr_q[5]),
     .req_keep  (bank_req_keep_q[5]),
     .req_last  (bank_req_last_q[5]),
-    .wr_valid  (bank_wr_valid_q),
-    .wr_layer  (bank_wr_layer_q),
-    .wr_buf    (bank_wr_buf_q),
-    .wr_addr   (bank_wr_addr_q),
-    .wr_data   (bank_wr_data_q),
+    .wr_valid  (bank_wr_valid_q[1]),
+    .wr_layer  (bank_wr_layer_q[1]),
+    .wr_buf    (bank_wr_buf_q[1]),
+    .wr_addr   (bank_wr_addr_q[1]),
+    .wr_data   (bank_wr_data_q[1]),
     .bist_en   (bist_en),
     .bist_ce   (bist_ce),
     .bist_we   (bist_we),
@@ -763,11 +768,11 @@ module tm_core
     .req_addr  (bank_req_addr_q[6]),
     .req_keep  (bank_req_keep_q[6]),
     .req_last  (bank_req_last_q[6]),
-    .wr_valid  (bank_wr_valid_q),
-    .wr_layer  (bank_wr_layer_q),
-    .wr_buf    (bank_wr_buf_q),
-    .wr_addr   (bank_wr_addr_q),
-    .wr_data   (bank_wr_data_q),
+    .wr_valid  (bank_wr_valid_q[1]),
+    .wr_layer  (bank_wr_layer_q[1]),
+    .wr_buf    (bank_wr_buf_q[1]),
+    .wr_addr   (bank_wr_addr_q[1]),
+    .wr_data   (bank_wr_data_q[1]),
     .bist_en   (bist_en),
     .bist_ce   (bist_ce),
     .bist_we   (bist_we),
@@ -792,11 +797,11 @@ module tm_core
     .req_addr  (bank_req_addr_q[7]),
     .req_keep  (bank_req_keep_q[7]),
     .req_last  (bank_req_last_q[7]),
-    .wr_valid  (bank_wr_valid_q),
-    .wr_layer  (bank_wr_layer_q),
-    .wr_buf    (bank_wr_buf_q),
-    .wr_addr   (bank_wr_addr_q),
-    .wr_data   (bank_wr_data_q),
+    .wr_valid  (bank_wr_valid_q[1]),
+    .wr_layer  (bank_wr_layer_q[1]),
+    .wr_buf    (bank_wr_buf_q[1]),
+    .wr_addr   (bank_wr_addr_q[1]),
+    .wr_data   (bank_wr_data_q[1]),
     .bist_en   (bist_en),
     .bist_ce   (bist_ce),
     .bist_we   (bist_we),
@@ -952,6 +957,23 @@ module tm_core
     .scan_out       (tile_scan_out[3])
   );
 
+  // The chain crosses the spine from the south row's east end to the north
+  // row's west end here. One register on the way halves that wire; the ring
+  // has no backpressure and the interface's credits count bytes in flight,
+  // so the added cycle changes no outcome.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_sync_n) begin
+      hop_valid_q <= 1'b0;
+    end else begin
+      hop_valid_q <= chain_valid[4];
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    hop_first_q <= chain_first[4];
+    hop_data_q  <= chain_data[4];
+  end
+
   tm_tile u_tile_4 (
     .core_clk       (core_clk),
     .rst_n          (tile_rst_q[4]),
@@ -968,9 +990,9 @@ module tm_core
     .result_valid   (tile_result_valid[4]),
     .result_ready   (tile_result_ready[4]),
     .result_data    (tile_result_data[4]),
-    .ring_in_valid  (chain_valid[4]),
-    .ring_in_first  (chain_first[4]),
-    .ring_in_data   (chain_data[4]),
+    .ring_in_valid  (hop_valid_q),
+    .ring_in_first  (hop_first_q),
+    .ring_in_data   (hop_data_q),
     .ring_out_valid (chain_valid[5]),
     .ring_out_first (chain_first[5]),
     .ring_out_data  (chain_data[5]),

@@ -147,23 +147,19 @@ module tm_merge
   end
 
   // --------------------------------------------------------------------------
-  // Output FIFO read at the port
+  // Output FIFO
   // --------------------------------------------------------------------------
 
-  // result_ready reaches only the read pointer and the count: the port's data
-  // come from the FIFO entries through a mux on the registered read pointer,
-  // so the input budget of result_ready does not meet a wide fan-out.
   logic [RESULT_W-1:0] fifo [OUT_DEPTH];
   logic [1:0]          write_ptr_q;
   logic [1:0]          read_ptr_q;
   logic [2:0]          fifo_count_q;
-  logic                out_valid;
+  logic                fifo_valid;
   logic                fifo_push;
   logic                fifo_pop;
 
-  assign out_valid = fifo_count_q != 3'd0;
-  assign fifo_pop  = out_valid & result_ready;
-  assign fifo_push = pick_valid_q;
+  assign fifo_valid = fifo_count_q != 3'd0;
+  assign fifo_push  = pick_valid_q;
 
   // The pick register may hold one result and the FIFO must take it
   assign room = (fifo_count_q + 3'(pick_valid_q)) < 3'(OUT_DEPTH);
@@ -198,10 +194,73 @@ module tm_merge
     end
   end
 
-  assign result_data = fifo[read_ptr_q];
+  // --------------------------------------------------------------------------
+  // Port register with a skid entry
+  // --------------------------------------------------------------------------
+
+  // result_data and result_valid come straight from registers beside the
+  // port, and result_ready reaches only these registers. The FIFO is read on
+  // a registered ready (the skid entry is free), so no port path crosses the
+  // FIFO's read mux, and one result a cycle still leaves. The port registers
+  // run on the free clock: a gated clock would arrive later and shorten the
+  // output budget.
+  logic                port_valid_q;
+  logic [RESULT_W-1:0] port_data_q;
+  logic                skid_valid_q;
+  logic [RESULT_W-1:0] skid_data_q;
+  logic [RESULT_W-1:0] fifo_head;
+  logic                port_take;
+
+  assign fifo_head = fifo[read_ptr_q];
+  assign fifo_pop  = fifo_valid & ~skid_valid_q;
+  assign port_take = port_valid_q & result_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_valid_q <= 1'b0;
+      skid_valid_q <= 1'b0;
+    end else if (skid_valid_q) begin
+      if (port_take) begin
+        skid_valid_q <= 1'b0;
+      end
+    end else if (fifo_pop) begin
+      if (port_valid_q & ~port_take) begin
+        skid_valid_q <= 1'b1;
+      end else begin
+        port_valid_q <= 1'b1;
+      end
+    end else if (port_take) begin
+      port_valid_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (skid_valid_q) begin
+      if (port_take) begin
+        port_data_q <= skid_data_q;
+      end
+    end else if (fifo_pop & (~port_valid_q | port_take)) begin
+      port_data_q <= fifo_head;
+    end
+  end
+
+  logic skid_clk;
+
+  tm_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (fifo_pop & port_valid_q),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data_q <= fifo_head;
+  end
+
+  assign result_data = port_data_q;
 
   // port_rst_n is asserted asynchronously, so no result is offered while the
   // core is in reset, even before the next clock edge
-  assign result_valid = out_valid & port_rst_n;
+  assign result_valid = port_valid_q & port_rst_n;
 
 endmodule

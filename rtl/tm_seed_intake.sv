@@ -77,9 +77,15 @@ module tm_seed_intake
   logic               started_next;
   logic               open_next;
   logic [EVENT_W-1:0] event_next;
-  logic [EVENT_W-1:0] distance;
+  logic [EVENT_W-1:0] port_distance;
+  logic [EVENT_W-1:0] held_distance;
+  logic               port_stop;
+  logic               held_stop;
   logic               stop_next;
 
+  // The stop point is worked out for the beat at the port and for the held
+  // state side by side, and accept picks one at the end, so the late port
+  // inputs pass a short compare and one multiplexer on their way to ready_q.
   always_comb begin
     started_next = started_q;
     open_next    = open_q;
@@ -89,9 +95,11 @@ module tm_seed_intake
       open_next    = ~(seed_last | seed_empty);
       event_next   = seed_event;
     end
-    distance  = event_next - stop_event;
-    stop_next = stop_after_event & started_next
-              & ((distance == '0) ? ~open_next : (distance <= 4'd8));
+    port_distance = seed_event - stop_event;
+    held_distance = event_q - stop_event;
+    port_stop     = (port_distance == '0) ? (seed_last | seed_empty) : (port_distance <= 4'd8);
+    held_stop     = started_q & ((held_distance == '0) ? ~open_q : (held_distance <= 4'd8));
+    stop_next     = stop_after_event & (accept ? port_stop : held_stop);
   end
 
   always_ff @(posedge clk) begin
