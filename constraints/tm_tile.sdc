@@ -80,8 +80,16 @@ source /opt/signoff/sdc.tcl
 set outside     [at_mean_arrival core_clk]
 set edge_budget [expr {0.6 * $period}]
 
-set_input_delay  {*}$outside -max $edge_budget $edge_inputs
-set_input_delay  {*}$outside -min 0            $edge_inputs
+# The flow times port paths about 7 ps more kindly than sign-off does (the
+# tile's first sign-off missed by 1.6 ps on inputs that the flow gave
+# +5.5 ps), so the flow's mode repairs the inputs against 15 ps more.
+set input_budget $edge_budget
+if {$mode eq "flow"} {
+  set input_budget [expr {$edge_budget + 15.0}]
+}
+
+set_input_delay  {*}$outside -max $input_budget $edge_inputs
+set_input_delay  {*}$outside -min 0             $edge_inputs
 set_output_delay {*}$outside -max $edge_budget $edge_outputs
 set_output_delay {*}$outside -min 0            $edge_outputs
 
