@@ -64,9 +64,12 @@ read_sdc -read_dir /opt/signoff $sdc
 
 # The inner stages guide the equivalence check and leave the netlist as it is
 file delete -force $out_dir/stages
-synthesize -stages $out_dir/stages
+# High effort: the estimate of the layout missed the clock by under 3 %, which
+# the tool's note says high effort meets in two cases of three
+synthesize -effort high -stages $out_dir/stages
 
 write_netlist $out_dir/$top.v
 report_results
 report_results > $out_dir/results.txt
 report_cell_usage -flat > $out_dir/cell_usage.txt
+report_estimate -path_count 4 > $out_dir/estimate.txt
