@@ -24,6 +24,8 @@ Run    Level     Stage        WNS (ps)  TNS (ns)  Hold      Overflow  DRC    Are
 05     tm_core   global rt   -107.8    -22.6     +1.6      0         -      -           05-tm_core-route
 05     tm_core   route try   -109.5    -17.1     -12.0     0         0      -           05-tm_core-route
 06     tm_tile   sign-off     -1.6      0         >= 0      -         -      -           06-tm_tile-signoff
+07     tm_tile   route        +9.3      0         +8.3      0         0      10,724      07-port-registers
+07     tm_core   placement    +22.2     0         -         -         -      155,462     07-port-registers
 =====  ========  ===========  ========  ========  ========  ========  =====  ==========  ===================
 
 Area is the synthesized cell area, or the placed design area with the SRAMs and
