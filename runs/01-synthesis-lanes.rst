@@ -3,9 +3,9 @@
    01-synthesis-lanes.rst - first synthesis and the choice of LANES
    ============================================================================
 
-==============================================
+===============================================
 Run 01: first synthesis and the choice of LANES
-==============================================
+===============================================
 
 The tile was synthesized alone at each accepted lane count, with the slow-corner
 libraries of all three threshold flavours, a 666.67 ps clock and 200 ps port

@@ -3,9 +3,9 @@
    02-placement.rst - first placement of both levels
    ============================================================================
 
-=====================================
+======================================
 Run 02: first placement of both levels
-=====================================
+======================================
 
 Both levels were synthesized, swapped to scan flops, floorplanned, given their
 power grids and placed with timing repair, and then timed in the functional

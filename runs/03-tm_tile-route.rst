@@ -29,17 +29,17 @@ hold. Later stages kept them closed:
    worst slack min 7.7
    detailed route: 0 violations
 
-=========================  ===========  ===========  ==========
+=========================  ============  ===========  ==========
 Item                       Global route  Routed       Target
-=========================  ===========  ===========  ==========
-Setup WNS (ps)             +6.7         +5.5         >= 0
-Hold WNS (ps)              +10.0        +7.7         >= 0
-Router violations          -            0            0
-Clock skew, SS (ps)        34.2         30.9         40
-Clock-pin slew, SS (ps)    51.6         51.1         60 at TT
-Utilization                76 %         76 %
-Wire length (um)           -            317,470
-=========================  ===========  ===========  ==========
+=========================  ============  ===========  ==========
+Setup WNS (ps)             +6.7          +5.5         >= 0
+Hold WNS (ps)              +10.0         +7.7         >= 0
+Router violations          -             0            0
+Clock skew, SS (ps)        34.2          30.9         40
+Clock-pin slew, SS (ps)    51.6          51.1         60 at TT
+Utilization                76 %          76 %
+Wire length (um)           -             317,470
+=========================  ============  ===========  ==========
 
 The utilization grew from 70.5 % placed to 76 % with the tree, the scan-enable
 tree and repair. Not run here: the sign-off command's timing and layout groups

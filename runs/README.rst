@@ -21,8 +21,8 @@ Run    Level     Stage        WNS (ps)  TNS (ns)  Hold      Overflow  DRC    Are
 02     tm_core   placement    +1.5      0         -         -         -      156,064     02-placement
 03     tm_tile   route        +5.5      0         +7.7      0         0      10,895      03-tm_tile-route
 04     tm_core   clock tree   -118.7    -16.1     +1.6      -         -      156,915     04-tm_core-cts
-05     tm_core   global rt   -107.8    -22.6     +1.6      0         -      -           05-tm_core-route
-05     tm_core   route try   -109.5    -17.1     -12.0     0         0      -           05-tm_core-route
+05     tm_core   global rt    -107.8    -22.6     +1.6      0         -      -           05-tm_core-route
+05     tm_core   route try    -109.5    -17.1     -12.0     0         0      -           05-tm_core-route
 06     tm_tile   sign-off     -1.6      0         >= 0      -         -      -           06-tm_tile-signoff
 07     tm_tile   route        +9.3      0         +8.3      0         0      10,724      07-port-registers
 07     tm_core   placement    +22.2     0         -         -         -      155,462     07-port-registers
