@@ -231,14 +231,24 @@ module tm_extrap
   // Stage 5: stereo offset, partial products
   // --------------------------------------------------------------------------
 
+  // The active tangents come from the ring node in the east column. A copy
+  // here takes that wire out of the multiplier's stage. The copy is one
+  // cycle behind a commit, and a seed reaches this stage three cycles after
+  // it enters, so it always multiplies by the committed value.
+  logic [LAYERS-1:0][15:0] tanl_q;
+
+  always_ff @(posedge clk) begin
+    tanl_q <= tanl;
+  end
+
   logic signed [20:0] po_d [LAYERS][4];
 
   always_comb begin
     for (int l = 0; l < LAYERS; l++) begin
       for (int k = 0; k < 3; k++) begin
-        po_d[l][k] = 21'($signed(yl4[l]) * $signed({1'b0, tanl[l][4*k +: 4]}));
+        po_d[l][k] = 21'($signed(yl4[l]) * $signed({1'b0, tanl_q[l][4*k +: 4]}));
       end
-      po_d[l][3] = 21'($signed(yl4[l]) * $signed(tanl[l][15:12]));
+      po_d[l][3] = 21'($signed(yl4[l]) * $signed(tanl_q[l][15:12]));
     end
   end
 

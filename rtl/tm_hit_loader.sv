@@ -78,8 +78,10 @@ module tm_hit_loader
   assign pop       = beat_take & (fill_q != 2'd0);
   assign fill_next = fill_q + 2'(push) - 2'(pop);
 
+  // The free entry takes the port's beat in every cycle and counts only once
+  // pushed, so the late hit_valid reaches the pointers and not the enables
   always_ff @(posedge clk) begin
-    if (push) begin
+    if (fill_q != 2'd2) begin
       entry_q[write_ptr_q] <= {hit_last, hit_event, hit_data};
     end
   end

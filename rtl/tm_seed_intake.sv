@@ -77,15 +77,17 @@ module tm_seed_intake
   logic               started_next;
   logic               open_next;
   logic [EVENT_W-1:0] event_next;
-  logic [EVENT_W-1:0] port_distance;
+  logic [EVENT_W-1:0] distance;
   logic [EVENT_W-1:0] held_distance;
+  logic [15:0]        stop_at;
+  logic [15:0]        stop_past;
   logic               port_stop;
   logic               held_stop;
   logic               stop_next;
 
-  // The stop point is worked out for the beat at the port and for the held
-  // state side by side, and accept picks one at the end, so the late port
-  // inputs pass a short compare and one multiplexer on their way to ready_q.
+  // The stop point is worked out for every event number from stop_event
+  // alone, and the beat at the port only reads those tables, so the late
+  // port inputs pass a lookup and one multiplexer on their way to ready_q.
   always_comb begin
     started_next = started_q;
     open_next    = open_q;
@@ -95,9 +97,13 @@ module tm_seed_intake
       open_next    = ~(seed_last | seed_empty);
       event_next   = seed_event;
     end
-    port_distance = seed_event - stop_event;
+    for (int e = 0; e < 16; e++) begin
+      distance     = EVENT_W'(e) - stop_event;
+      stop_at[e]   = distance == '0;
+      stop_past[e] = (distance != '0) & (distance <= 4'd8);
+    end
     held_distance = event_q - stop_event;
-    port_stop     = (port_distance == '0) ? (seed_last | seed_empty) : (port_distance <= 4'd8);
+    port_stop     = stop_at[seed_event] ? (seed_last | seed_empty) : stop_past[seed_event];
     held_stop     = started_q & ((held_distance == '0) ? ~open_q : (held_distance <= 4'd8));
     stop_next     = stop_after_event & (accept ? port_stop : held_stop);
   end
