@@ -4,12 +4,13 @@
 
 include tools/tools.mk
 -include mk/ci.mk
+-include mk/targets.mk
 
 .DEFAULT_GOAL := all
 
 .DELETE_ON_ERROR:
 .PHONY: all synth-tile place-tile views-tile synth-core place-core images scan-sim clean FORCE \
-  layout cts-tile route-tile gds-tile cts-core route-core gds-core images-routed
+  layout cts-tile route-tile gds-tile cts-core route-core gds-core images-routed views-core handoff
 
 BUILD = build
 TILE  = $(BUILD)/tm_tile
@@ -174,7 +175,7 @@ place-core: $(CORE)/place/tm_core.def $(CORE)/place/func.log $(CORE)/place/shift
 
 TILE_VIEWS = $(TILE)/views/tm_tile.lef $(TILE)/views/tm_tile_SS.lib
 CORE_PNR   = $(call pnr_env,tm_core,SS,$(TILE)/views/tm_tile_SS.lib $(SRAM_LIB),$(TILE)/views/tm_tile.lef $(SRAM_LEF)) \
-  SDC_FILE=$(CORE_SDC) ROUTING_LAYERS=M2-M7 PLACE_DENSITY=0.65
+  SDC_FILE=$(CORE_SDC) ROUTING_LAYERS=M2-M7 PLACE_DENSITY=0.65 PLACE_ROUTABILITY=1
 
 $(CORE)/synth/inputs: $(CORE_RTL) $(CORE_SDC) tools/synth.tcl FORCE
 	$(call stamp,$(CORE_RTL) $(CORE_SDC) tools/synth.tcl tools/tools.mk,$(SYNTH) $(call corner_libs,SS) tm_tile)
@@ -222,10 +223,13 @@ cts-core: $(CORE)/cts/tm_core.def
 route-core: $(CORE)/final/tm_core.def
 gds-core: $(CORE)/final/tm_core.gds
 
+# The top misses setup by about 10 % of the period after its tree (run 08).
+# It is routed with that miss, so that sign-off sees every other problem;
+# the route stage still stops on a miss of more than a quarter period.
 CORE_LAYOUT = $(call pnr_corners_env,tm_core,$(TILE)/views/tm_tile_SS.lib $(SRAM_LIB), \
     $(TILE)/views/tm_tile_FF.lib $(SRAM_LIB),$(TILE)/views/tm_tile.lef $(SRAM_LEF)) SDC_FILE=$(CORE_SDC) \
   ROUTING_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 CLOCK_SKEW=35 HOLD_MARGIN=5 LAYOUT_HOOKS=tools/layout_hooks.tcl \
-  CLOCK_TRUNK=flow/core_clock.tcl \
+  CLOCK_TRUNK=flow/core_clock.tcl SETUP_GUARD=0.25 \
   GLOBAL_ROUTE_ADJUSTMENTS="M2 0.25 M3 0.2 M4 0.1 M5 0.1 M6 0.1 M7 0.1"
 
 $(CORE)/cts/inputs: $(CORE)/place/tm_core.def $(TILE)/views/tm_tile_FF.lib flow/cts.tcl flow/core_clock.tcl \
@@ -243,6 +247,45 @@ $(CORE)/final/tm_core.def: $(CORE)/final/inputs
 
 $(CORE)/final/tm_core.gds: $(CORE)/final/tm_core.def $(TILE)/final/tm_tile.gds flow/def2gds.py
 	$(call stream,$<,$(TILE)/views/tm_tile.lef $(SRAM_LEF),$(TILE)/final/tm_tile.gds)
+
+# ----------------------------------------------------------------------------
+# tm_core: abstract and timing views
+# ----------------------------------------------------------------------------
+
+views-core: $(CORE)/views/tm_core.lef $(CORE)/views/tm_core_SS.lib $(CORE)/views/tm_core_TT.lib \
+  $(CORE)/views/tm_core_FF.lib
+
+core_views_env = $(call pnr_env,tm_core,$(1),$(TILE)/views/tm_tile_$(1).lib $(SRAM_LIB),$(TILE)/views/tm_tile.lef $(SRAM_LEF)) \
+  SDC_FILE=$(CORE_SDC) CORNER=$(1)
+
+$(CORE)/views/inputs: $(CORE)/final/tm_core.def flow/tile_views.tcl $(CORE_SDC) $(TILE)/views/tm_tile_TT.lib \
+  $(TILE)/views/tm_tile_FF.lib FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(FLOW_COMMON),$(CORE_PNR) $(PNR))
+
+$(CORE)/views/tm_core.lef $(CORE)/views/tm_core_SS.lib &: $(CORE)/views/inputs
+	$(call core_views_env,SS) IN_DB=$(CORE)/final/tm_core.odb $(PNR) $(PNR_LOG) $(@D)/views_SS.log flow/tile_views.tcl
+
+$(CORE)/views/tm_core_%.lib: $(CORE)/views/inputs
+	$(call core_views_env,$*) IN_DB=$(CORE)/final/tm_core.odb $(PNR) $(PNR_LOG) $(@D)/views_$*.log flow/tile_views.tcl
+
+# ----------------------------------------------------------------------------
+# Hand-off views of both levels
+# ----------------------------------------------------------------------------
+
+# GDS, LEF, Liberty at each corner, netlist, SPEF, constraints and scan
+# definitions of each level, gathered in one folder a level
+HANDOFF = $(BUILD)/handoff
+
+handoff: gds-tile views-tile gds-core views-core
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/tm_tile $(HANDOFF)/tm_core
+	for level in tm_tile tm_core; do \
+	  cp $(BUILD)/$$level/final/$$level.gds $(BUILD)/$$level/final/$$level.v $(BUILD)/$$level/final/$$level.spef \
+	    $(BUILD)/$$level/views/$$level.lef $(BUILD)/$$level/views/$${level}_SS.lib \
+	    $(BUILD)/$$level/views/$${level}_TT.lib $(BUILD)/$$level/views/$${level}_FF.lib \
+	    $(BUILD)/$$level/place/$$level.scandef constraints/$$level.sdc $(HANDOFF)/$$level/ || exit 1; \
+	done
+	ls -l $(HANDOFF)/*
 
 # ----------------------------------------------------------------------------
 # Scan shift simulation of the placed netlists

@@ -124,6 +124,43 @@ foreach inst [$block getInsts] {
 # spine, centred under the tile columns. Copy 0 is mirrored (MY) and copy 1
 # is not, so both pin edges face the 12 um channel between them, which holds
 # the bank's logic.
+# The channels between tiles stay plain: their rows are cut, since cells
+# placed in them drew the spine's traffic into their mouths, where global
+# routing overflowed
+proc cut_rows {x1 y1 x2 y2} {
+  set block [ord::get_db_block]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $y1 || [$box yMin] >= $y2 || [$box xMax] <= $x1 || [$box xMin] >= $x2} {
+      continue
+    }
+    set name    [$row getName]
+    set site    [$row getSite]
+    set orient  [$row getOrient]
+    set spacing [$row getSpacing]
+    set x0      [$box xMin]
+    set left    [expr {($x1 - $x0) / $spacing}]
+    set right_x [expr {$x0 + (($x2 - $x0 + $spacing - 1) / $spacing) * $spacing}]
+    set right   [expr {([$box xMax] - $right_x) / $spacing}]
+    odb::dbRow_destroy $row
+    if {$left > 0} {
+      odb::dbRow_create $block ${name}_west $site $x0 [$box yMin] $orient HORIZONTAL $left $spacing
+    }
+    if {$right > 0} {
+      odb::dbRow_create $block ${name}_east $site $right_x [$box yMin] $orient HORIZONTAL $right $spacing
+    }
+  }
+}
+
+for {set column 0} {$column < 3} {incr column} {
+  set x1 [expr {[on_tracks $west_width] + $column * $tile_step + $tile_width}]
+  set x2 [expr {[on_tracks $west_width] + ($column + 1) * $tile_step}]
+  foreach y1 [list $tile_south_y $tile_north_y] {
+    set y2 [expr {$y1 + $tile_height}]
+    cut_rows [to_dbu $x1] [to_dbu $y1] [to_dbu $x2] [to_dbu $y2]
+  }
+}
+
 set pair_pitch   46.5
 set pair_channel 12.0
 set sram_master  [[ord::get_db] findMaster fakeram_256x128]

@@ -12,7 +12,13 @@ set_routing_layers -signal $::env(ROUTING_LAYERS)
 # Global placement
 # ----------------------------------------------------------------------------
 
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
+# Routability-driven where the level asks for it: the top's spine strips
+# overflowed at global routing after repair
+set options [list -timing_driven -density $::env(PLACE_DENSITY)]
+if {[info exists ::env(PLACE_ROUTABILITY)]} {
+  lappend options -routability_driven
+}
+global_placement {*}$options
 write_stage 4_1_global
 
 # ----------------------------------------------------------------------------
