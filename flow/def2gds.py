@@ -36,10 +36,11 @@ layout = db.Layout()
 layout.read(def_file, options)
 top = layout.top_cell()
 
-# Cells. A name that is already drawn keeps its first layout: a block's GDS
-# holds the standard cells again.
+# Cells. The DEF reader leaves each cell with its LEF pins, so the GDS must
+# replace that content, not add to it or be skipped. A block's GDS holds the
+# standard cells again, as drawn in their own files.
 cells = db.LoadLayoutOptions()
-cells.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
+cells.cell_conflict_resolution = db.LoadLayoutOptions.OverwriteCell
 for path in layouts:
     layout.read(path, cells)
 
