@@ -5,6 +5,8 @@
 include tools/tools.mk
 -include mk/ci.mk
 -include mk/targets.mk
+-include mk/flat.mk
+-include mk/gatesim.mk
 
 .DEFAULT_GOAL := all
 

@@ -12,7 +12,9 @@ CI_STEPS  = tools lock \
   $(foreach level,$(CI_LEVELS),sources-$(level)) \
   $(foreach level,$(CI_LEVELS),early-$(level) floorplan-$(level) chains-$(level)) \
   floorplan-bad \
-  $(foreach level,$(CI_LEVELS),equivalence-$(level))
+  $(foreach level,$(CI_LEVELS),equivalence-$(level)) \
+  $(foreach level,$(CI_LEVELS),route-$(level) targets-$(level)) targets-bad \
+  flat-timing flat-bad gatesim gatesim-bad
 
 ci: $(addprefix ci-,$(CI_STEPS))
 
@@ -117,3 +119,34 @@ $(foreach level,$(CI_LEVELS), \
 
 ci-equivalence-%:
 	$(call ci_step,equivalence-$*,$(MAKE) --no-print-directory equivalence-$*)
+
+# ----------------------------------------------------------------------------
+# Routed levels: slack, router violations and the project's own checks
+# ----------------------------------------------------------------------------
+
+# The level is routed inside the step, so that a route that stops is a miss
+# of this step, which signoff/pending may list
+ci-route-%:
+	$(call ci_step,route-$*,sh -c '$(MAKE) --no-print-directory build/$*/final/$*.def && \
+	  python3 scripts/route_result.py build/$*/final/route.log build/$*/final/drc.rpt')
+
+ci-targets-tm_tile ci-targets-tm_core: ci-targets-%: ci-route-%
+	$(call ci_step,targets-$*,$(MAKE) --no-print-directory targets-$*)
+
+ci-targets-bad:
+	$(call ci_step,targets-bad,$(MAKE) --no-print-directory targets-bad)
+
+# Flat timing and the gate-level simulations read both routed levels
+ci-flat-timing ci-flat-bad ci-gatesim ci-gatesim-bad: ci-route-tm_tile ci-route-tm_core
+
+ci-flat-timing:
+	$(call ci_step,flat-timing,$(MAKE) --no-print-directory flat-timing)
+
+ci-flat-bad:
+	$(call ci_step,flat-bad,$(MAKE) --no-print-directory flat-bad)
+
+ci-gatesim:
+	$(call ci_step,gatesim,$(MAKE) --no-print-directory gatesim)
+
+ci-gatesim-bad:
+	$(call ci_step,gatesim-bad,$(MAKE) --no-print-directory gatesim-bad)
