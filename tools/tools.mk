@@ -12,7 +12,7 @@ PNR     = laypnr -threads $(THREADS) -no_init -no_splash -exit
 PNR_LOG = -log
 
 # Simulation: file list, then --top and the options of the run
-SIM = poppy sim --threads 4
+SIM = poppy sim
 
 # Equivalence: the job file
 EQ = eqcheck --config
