@@ -3,6 +3,7 @@
 # ============================================================================
 
 include tools/tools.mk
+include tools/sim.mk
 -include mk/ci.mk
 -include mk/targets.mk
 -include mk/flat.mk
