@@ -810,6 +810,27 @@ def simple_event(rng, top, tag, count, extra_hits=1):
     return seeds, per_layer
 
 
+def full_layer_event(rng, top, tag, number):
+    """Layer 0 filled to exactly 1,024 hits, with the first seed's window above all of them."""
+    particles = []
+    while len(particles) < 2:
+        particle = Particle(rng.uniform(0.02, 0.2), rng.uniform(-0.2, 0.2),
+                            rng.uniform(3.0, 40.0), rng.choice([-1, 1]), vertex(rng))
+        if particle.x(top[tm.REG_ZL]) > 4000:
+            particles.append(particle)
+    particles.sort(key=lambda particle: -particle.x(top[tm.REG_ZL]))
+    seeds = [particle.seed(rng, tag + index, rng.randint(6500, 7500))
+             for index, particle in enumerate(particles)]
+    per_layer = [[] for _ in range(tm.LAYERS)]
+    for index, particle in enumerate(particles):
+        for layer in range(tm.LAYERS):
+            if layer == 0 and index == 0:
+                continue
+            per_layer[layer].append(particle.measure(rng, top[tm.REG_ZL + layer], layer))
+    per_layer[0] += [rng.randint(-30000, -500) for _ in range(tm.MAX_HITS - len(per_layer[0]))]
+    return seeds, event_beats(rng, number, per_layer)
+
+
 def make_events(seed=37):
     rng = random.Random(seed)
     windows = workload_windows(GEOMETRY_Z, 18, 3.0)
@@ -877,6 +898,16 @@ def make_events(seed=37):
     seeds_out.append(tm.SeedBeat(0, 11, empty=True))
     for number in (12, 13, 14, 15, 0, 1):
         event(number, 2)
+
+    # Seeds closed by an empty beat of their own event instead of seed_last
+    event(2, 3, seed_last=False)
+    seeds_out.append(tm.SeedBeat(0, 2, empty=True))
+
+    # A full layer, with a window above its last hit
+    made, beats = full_layer_event(rng, top, tag, 3)
+    tag += len(made)
+    hits_out.extend(beats)
+    seeds_out.extend(seed_beats(3, made))
     return frames, seeds_out, hits_out, 0
 
 
@@ -1064,6 +1095,14 @@ def main():
             require(name, any(track.result.overflow for track in case.tracks), "overflow")
         if name == "events":
             require(name, any(track.result.event_error for track in case.tracks), "event errors")
+            require(name, any(beat.empty and before.event == beat.event and not before.empty
+                              and not before.last for before, beat in zip(seeds, seeds[1:])),
+                    "an empty beat closing seeds of its own event")
+            require(name, any(not track.skipped and buffer_event(case, track).count(0) == tm.MAX_HITS
+                              and tm.sector(track.windows[0].lo)
+                              > max(tm.sector(tm.hit_x(hit)) for hit in buffer_event(case, track).hits[0])
+                              for track in case.tracks),
+                    "a window above every hit of a full layer")
         if name == "corners":
             coverage = corner_coverage(case, frames, seeds)
             for key, value in coverage.items():

@@ -1066,6 +1066,10 @@ module tm_core_tb;
     u_ring.read_check(NODE_TOP, REG_TANL + 8'd2, reset_value(NODE_TOP, REG_TANL + 8'd2), "top tanl[2] after reset");
     u_ring.read_check(4'd1, REG_CHI2MAX, RESET_CHI2MAX, "tile 0 chi2max after reset");
     u_ring.read_check(4'd8, REG_KQ, RESET_KQ, "tile 7 kq after reset");
+    u_ring.send_headless(frame(OP_WRITE, NODE_TOP, REG_WIN + 8'h25, 16'hDEAD));
+    u_ring.send_headless(frame(OP_WRITE, NODE_ALL, REG_KQ, 16'hDEAD));
+    u_ring.read_check(NODE_TOP, REG_WIN + 8'h25, RESET_WIN, "top win[2][5] after a write without first flag");
+    u_ring.read_check(4'd8, REG_KQ, RESET_KQ, "tile 7 kq after a write without first flag");
     void'(u_ring.send(frame(OP_WRITE, NODE_TOP, REG_WIN + 8'h25, 16'h0123)));
     u_ring.read_check(NODE_TOP, REG_WIN + 8'h25, 16'h0123, "top win[2][5] after a write");
     void'(u_ring.send(frame(OP_WRITE, 4'd4, REG_F1, 16'hBEEF)));
@@ -1697,6 +1701,17 @@ module tm_core_tb;
     @(core_sample);
     #0.23;
     pulse_core_reset("core_rst_n after SCAN_MODE");
+
+    // Capture straight to Update: the IR takes 0101, which acts as BYPASS,
+    // and BIST_CTRL updated with its captured 0 starts nothing
+    u_tap.scan_empty(1'b1);
+    u_tap.check_bypass("IR updated from its capture");
+    u_tap.load_ir(IR_BIST_CTRL);
+    u_tap.scan_empty(1'b0);
+    u_tap.bist_status(status);
+    if (status != 16'h0000) begin
+      fail($sformatf("BIST status %04h after BIST_CTRL was updated without a shift, expected 0000", status));
+    end
 
     // BIST on the idle core
     u_tap.bist_start();

@@ -104,6 +104,14 @@ module tm_tb_ring
     return id;
   endfunction
 
+  // The four bytes of a frame without the first flag, which every node
+  // must pass on and ignore. They come back as stray bytes.
+  function automatic void send_headless(input logic [31:0] word);
+    for (int i = 0; i < 4; i++) begin
+      send_queue.push_back('{data: word[8*i +: 8], first: 1'b0, id: -1});
+    end
+  endfunction
+
   task automatic wait_returned(input int id, input real timeout_ns, output logic [31:0] word);
     real limit;
     limit = $realtime + timeout_ns;

@@ -163,6 +163,27 @@ module tm_tb_tap
     step(1'b0, 1'b0, unused);
   endtask
 
+  // Capture straight to Exit1, then Pause, Exit2 and Update, with no shift.
+  // A wrong exit state from Capture shows as tdo_en in a shift state.
+  task automatic scan_empty(input bit ir_path);
+    logic unused;
+    if (state == TAP_RESET) begin
+      step(1'b0, 1'b0, unused);
+    end
+    step(1'b1, 1'b0, unused);
+    if (ir_path) begin
+      shifted_ir = IR_CAPTURE;
+      step(1'b1, 1'b0, unused);
+    end
+    step(1'b0, 1'b0, unused);
+    step(1'b1, 1'b0, unused);
+    step(1'b0, 1'b0, unused);
+    step(1'b0, 1'b0, unused);
+    step(1'b1, 1'b0, unused);
+    step(1'b1, 1'b0, unused);
+    step(1'b0, 1'b0, unused);
+  endtask
+
   task automatic load_ir(input logic [3:0] code);
     logic [63:0] captured;
     shifted_ir = code;
