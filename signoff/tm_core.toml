@@ -5,6 +5,10 @@
 include = "signoff/tm_core.limits.toml"
 design  = "signoff/designs/tm_core.json"
 
+# The top holds about 150,000 cells and eight blocks, so every tool gets
+# three times its usual time
+patience = 3
+
 # ----------------------------------------------------------------------------
 # Layout
 # ----------------------------------------------------------------------------
@@ -134,7 +138,7 @@ reason = "a ring FIFO word is written before the Gray pointer that exposes it an
 
 [[inserted]]
 hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
+ports  = ["scan_in*", "scan_out*", "u_tile_*/scan_in*"]
 stage  = "layout"
 reason = "the flow swaps in scan flops and stitches the chains after placement; the RTL only declares the ports"
 
@@ -179,3 +183,29 @@ VSS = [
   ["M9", 520.2,  75.0], ["M9", 520.2, 175.0], ["M9", 520.2, 275.0],
   ["M9", 570.2,  25.0], ["M9", 570.2, 125.0], ["M9", 570.2, 225.0], ["M9", 570.2, 325.0],
 ]
+
+# The loader reads each hit slot's x, layer and valid bit. Bits 16 to 28
+# are reserved in the hit format, and the port keeps the format whole.
+[[allow]]
+what   = "unread_input"
+names  = [
+  "hit_data[16]", "hit_data[17]", "hit_data[18]", "hit_data[19]", "hit_data[20]", "hit_data[21]",
+  "hit_data[22]", "hit_data[23]", "hit_data[24]", "hit_data[25]", "hit_data[26]", "hit_data[27]",
+  "hit_data[28]", "hit_data[48]", "hit_data[49]", "hit_data[50]", "hit_data[51]", "hit_data[52]",
+  "hit_data[53]", "hit_data[54]", "hit_data[55]", "hit_data[56]", "hit_data[57]", "hit_data[58]",
+  "hit_data[59]", "hit_data[60]", "hit_data[80]", "hit_data[81]", "hit_data[82]", "hit_data[83]",
+  "hit_data[84]", "hit_data[85]", "hit_data[86]", "hit_data[87]", "hit_data[88]", "hit_data[89]",
+  "hit_data[90]", "hit_data[91]", "hit_data[92]", "hit_data[112]", "hit_data[113]", "hit_data[114]",
+  "hit_data[115]", "hit_data[116]", "hit_data[117]", "hit_data[118]", "hit_data[119]", "hit_data[120]",
+  "hit_data[121]", "hit_data[122]", "hit_data[123]", "hit_data[124]",
+]
+reason = "reserved bits 16 to 28 of each hit slot"
+
+# ----------------------------------------------------------------------------
+# Coverage
+# ----------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "tm_dispatch"
+text   = ["if (!bist_req) begin"]
+reason = "tm_mbist drops bist_req at the edge that raises bist_done and cannot start again while bist_grant is high, so bist_req is always low in BIST_DONE and the state never waits there"
