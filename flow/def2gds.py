@@ -57,6 +57,37 @@ for index in top.called_cells():
 if missing:
     sys.exit(f"def2gds: no layout for {len(missing)} cells: {', '.join(sorted(missing)[:20])}")
 
+# A hardened block whose layout comes from its GDS is placed before that
+# layout is known, so a mirrored one lands as if it had no height. Such an
+# instance is moved until its outline's lower left corner lies where the
+# DEF places it.
+blocks = set()
+for path in lefs:
+    with open(path) as lef:
+        blocks |= set(re.findall(r"^MACRO\s+(\S+)\s*\n(?:(?!^END).*\n)*?\s*CLASS\s+BLOCK\b", lef.read(), re.M))
+placed = {}
+with open(def_file) as design:
+    text = design.read()
+def_units = float(re.search(r"^UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text, re.M).group(1))
+for name, master, x, y in re.findall(
+        r"^\s*-\s+(\S+)\s+(\S+)\s+\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text, re.M):
+    if master in blocks:
+        placed.setdefault(master, set()).add((int(x), int(y)))
+for inst in list(top.each_inst()):
+    cell = inst.cell
+    if cell.name not in blocks or cell.is_empty():
+        continue
+    trans = inst.dcplx_trans
+    outline = db.DCplxTrans(trans.mag, trans.angle, trans.is_mirror(), 0, 0) * cell.dbbox()
+    corner = (round((trans.disp.x + outline.left) * def_units), round((trans.disp.y + outline.bottom) * def_units))
+    if corner in placed.get(cell.name, set()):
+        continue
+    origin = (round(trans.disp.x * def_units), round(trans.disp.y * def_units))
+    if origin not in placed.get(cell.name, set()):
+        sys.exit(f"def2gds: no DEF placement of {cell.name} at {trans.disp}")
+    inst.dcplx_trans = db.DCplxTrans(trans.mag, trans.angle, trans.is_mirror(),
+                                     trans.disp.x - outline.left, trans.disp.y - outline.bottom)
+
 # The DEF's pins come in on the pin datatype alone. They are copied to the
 # drawn metal, so that a parent's wires and the rule deck meet them.
 pin_datatype, drawn_datatype = 251, 0

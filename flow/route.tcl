@@ -106,6 +106,35 @@ detailed_route -output_drc $out/route_drc.rpt -droute_end_iter 64 -verbose 1
 puts "detailed route: [detailed_route_num_drvs] violations"
 
 # ----------------------------------------------------------------------------
+# Orphan buffers
+# ----------------------------------------------------------------------------
+
+# Repair can leave a buffer whose input lost its net and whose output
+# drives nothing. Such a cell is removed before fill takes its sites.
+set orphans 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match BUF* $master] && ![string match INV* $master]} {
+    continue
+  }
+  set input  [$inst findITerm A]
+  set output [$inst findITerm Y]
+  if {$input eq "NULL" || $output eq "NULL" || [$input getNet] ne "NULL"} {
+    continue
+  }
+  set net [$output getNet]
+  if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+    continue
+  }
+  if {$net ne "NULL"} {
+    odb::dbNet_destroy $net
+  }
+  odb::dbInst_destroy $inst
+  incr orphans
+}
+puts "orphan buffers removed: $orphans"
+
+# ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------
 
