@@ -26,6 +26,12 @@ Run    Level     Stage        WNS (ps)  TNS (ns)  Hold      Overflow  DRC    Are
 06     tm_tile   sign-off     -1.6      0         >= 0      -         -      -           06-tm_tile-signoff
 07     tm_tile   route        +9.3      0         +8.3      0         0      10,724      07-port-registers
 07     tm_core   placement    +22.2     0         -         -         -      155,462     07-port-registers
+08     tm_core   clock tree   -49.8     -2.53     +3.1      -         -      -           08-top-clock
+08     tm_core   global rt    -52.3     -9.91     -         overflow  -      -           08-top-clock
+08     tm_core   placement    -19.2     -0.28     -         -         -      155,387     08-top-clock
+08     tm_core   tile trunk   -94.0     -7.04     +1.8      -         -      -           08-top-clock
+08     tm_core   clock tree   -67.4     -3.59     +2.2      -         -      -           08-top-clock
+09     tm_core   route        -78.5     -10.43    -0.3      0         0      158,820     09-first-full-pass
 =====  ========  ===========  ========  ========  ========  ========  =====  ==========  ===================
 
 Area is the synthesized cell area, or the placed design area with the SRAMs and
