@@ -13,7 +13,7 @@ include tools/sim.mk
 
 .DELETE_ON_ERROR:
 .PHONY: all synth-tile place-tile views-tile synth-core place-core images scan-sim clean FORCE \
-  layout cts-tile route-tile gds-tile cts-core route-core gds-core images-routed views-core handoff
+  layout cts-tile route-tile gds-tile cts-core route-core gds-core images-routed views-core handoff signoff
 
 BUILD = build
 TILE  = $(BUILD)/tm_tile
@@ -289,6 +289,20 @@ handoff: gds-tile views-tile gds-core views-core
 	    $(BUILD)/$$level/place/$$level.scandef constraints/$$level.sdc $(HANDOFF)/$$level/ || exit 1; \
 	done
 	ls -l $(HANDOFF)/*
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# Both levels from the sources to GDS and hand-off views, the sign-off
+# command on each, tile first, and the project's own checks. Every part
+# runs, and the target fails when any part failed.
+signoff: layout handoff
+	status=0; \
+	signoff run signoff/tm_tile.toml -j 4 || status=1; \
+	signoff run signoff/tm_core.toml -j 3 || status=1; \
+	$(MAKE) --no-print-directory -k targets flat-timing flat-bad gatesim gatesim-bad scan-sim || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Scan shift simulation of the placed netlists
