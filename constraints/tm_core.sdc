@@ -144,8 +144,10 @@ set_output_delay {*}$core_outside -min 0            [get_ports scan_out*]
 
 if {$mode ne "shift"} {
   # Scan ports carry data only while shifting, and the tester holds scan_in
-  # and ignores scan_out in the other modes
-  set_false_path -from [get_ports scan_in*]
+  # and ignores scan_out in the other modes. A chain that starts on a
+  # ring_clk flop keeps the crossing bound from scan_in, which a false path
+  # would override.
+  set_false_path -from [get_ports scan_in*] -to [get_clocks core_clk]
   set_false_path -to   [get_ports scan_out*]
 }
 
