@@ -50,9 +50,12 @@ power (11.8 mW), mutants and coverage.
 The unread inputs are the hit slots' reserved and layer bits, now listed. The
 GDS held the cells' LEF abstracts, because the stream skipped the library
 cells whose names the DEF reader had already made; the stream now overwrites
-them (commit 87a3037). The assertion is judged from the first clock edge of a
-random start, before any reset, and is open. The record check needs a run
-with ``--record``, which was not made.
+them (commit 87a3037). On the new stream, a run of the structure, LVS and DRC
+checks alone passed all three (``--out build/signoff_tile_dl``): LVS traced the
+metal and vias to the cells' pins (the kit has no device deck), and DRC ran
+on 36 of the tile's 154 windows. The assertion is judged from the first clock
+edge of a random start, before any reset, and is open. The record check needs
+a run with ``--record``, which was not made.
 
 3 Sign-off of the top
 =====================
@@ -104,7 +107,11 @@ Bad inputs of each check      each failed as it must
 ============================  =====================================================
 
 Not rerun on the corrected stream: the top's LVS and DRC, and the top's
-structure, equivalence and rtl checks with the new listings. The sum of both
+structure, equivalence and rtl checks with the new listings. The top's early
+check on the placed layout of the same commits failed one item, the
+crossing bound from ``scan_in[12]`` to a ring_clk flop that chain stitching
+put first in its chain; the constraints were corrected (commit de900f3), and
+the early check then passed all 33 items. The sum of both
 levels' IR drop at the workload's power is 8.64 % on VDD (0.32 % tile,
 8.32 % top), against the 2.4 % that the two shares allow (the 3 % of the
 specification divided by 1.25 for the margin on power).
