@@ -37,7 +37,7 @@ module tm_extrap
   output logic                          busy
 );
 
-  localparam int STAGES = 8;
+  localparam int STAGES = 9;
 
   typedef struct packed {
     logic [15:0]        tag;
@@ -183,7 +183,41 @@ module tm_extrap
   end
 
   // --------------------------------------------------------------------------
-  // Stage 4: position at each layer
+  // Stage 4: slices added in pairs
+  // --------------------------------------------------------------------------
+
+  // x + (p >>> 12) equals (x * 4096 + p) >>> 12, so the position joins the
+  // highest slice. Each pair sum is exact in 27 bits: slices 0 and 1 at
+  // weight 1, slices 2 and 3 at weight 2^8, slice 4 and the position at
+  // weight 2^12. Stage 5 adds the three.
+  logic signed [26:0] pxs_d [LAYERS][3];
+  logic signed [26:0] pys_d [LAYERS][3];
+
+  always_comb begin
+    for (int l = 0; l < LAYERS; l++) begin
+      pxs_d[l][0] = 27'(px3[l][0]) + (27'(px3[l][1]) <<< 4);
+      pys_d[l][0] = 27'(py3[l][0]) + (27'(py3[l][1]) <<< 4);
+      pxs_d[l][1] = 27'(px3[l][2]) + (27'(px3[l][3]) <<< 4);
+      pys_d[l][1] = 27'(py3[l][2]) + (27'(py3[l][3]) <<< 4);
+      pxs_d[l][2] = (27'(px3[l][4]) <<< 4) + 27'(x3);
+      pys_d[l][2] = (27'(py3[l][4]) <<< 4) + 27'(y3);
+    end
+  end
+
+  logic signed [26:0] pxs4 [LAYERS][3];
+  logic signed [26:0] pys4 [LAYERS][3];
+  logic [3:0]         index4;
+  side_t              side4;
+
+  always_ff @(posedge stage_clk[4]) begin
+    side4  <= side3;
+    pxs4   <= pxs_d;
+    pys4   <= pys_d;
+    index4 <= index3;
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage 5: position at each layer
   // --------------------------------------------------------------------------
 
   function automatic logic [15:0] sat16(input logic signed [35:0] value);
@@ -196,7 +230,8 @@ module tm_extrap
     end
   endfunction
 
-  // x + (p >>> 12) equals (x * 4096 + p) >>> 12, so one adder takes all terms
+  // The three pair sums come in at their weights of 1, 2^8 and 2^12. The sum
+  // is taken in 36 bits, as the five slices and the position were before.
   logic signed [35:0]      xl_sum [LAYERS];
   logic signed [35:0]      yl_sum [LAYERS];
   logic [LAYERS-1:0][15:0] xl_d;
@@ -204,36 +239,32 @@ module tm_extrap
 
   always_comb begin
     for (int l = 0; l < LAYERS; l++) begin
-      xl_sum[l] = 36'(x3) <<< 12;
-      yl_sum[l] = 36'(y3) <<< 12;
-      for (int k = 0; k < 5; k++) begin
-        xl_sum[l] = xl_sum[l] + (36'(px3[l][k]) <<< (4 * k));
-        yl_sum[l] = yl_sum[l] + (36'(py3[l][k]) <<< (4 * k));
-      end
+      xl_sum[l] = 36'(pxs4[l][0]) + (36'(pxs4[l][1]) <<< 8) + (36'(pxs4[l][2]) <<< 12);
+      yl_sum[l] = 36'(pys4[l][0]) + (36'(pys4[l][1]) <<< 8) + (36'(pys4[l][2]) <<< 12);
       xl_d[l]   = sat16(xl_sum[l] >>> 12);
       yl_d[l]   = sat16(yl_sum[l] >>> 12);
     end
   end
 
-  logic [LAYERS-1:0][15:0] xl4;
-  logic [LAYERS-1:0][15:0] yl4;
-  logic [3:0]              index4;
-  side_t                   side4;
+  logic [LAYERS-1:0][15:0] xl5;
+  logic [LAYERS-1:0][15:0] yl5;
+  logic [3:0]              index5;
+  side_t                   side5;
 
-  always_ff @(posedge stage_clk[4]) begin
-    side4  <= side3;
-    xl4    <= xl_d;
-    yl4    <= yl_d;
-    index4 <= index3;
+  always_ff @(posedge stage_clk[5]) begin
+    side5  <= side4;
+    xl5    <= xl_d;
+    yl5    <= yl_d;
+    index5 <= index4;
   end
 
   // --------------------------------------------------------------------------
-  // Stage 5: stereo offset, partial products
+  // Stage 6: stereo offset, partial products
   // --------------------------------------------------------------------------
 
   // The active tangents come from the ring node in the east column. A copy
   // here takes that wire out of the multiplier's stage. The copy is one
-  // cycle behind a commit, and a seed reaches this stage three cycles after
+  // cycle behind a commit, and a seed reaches this stage four cycles after
   // it enters, so it always multiplies by the committed value.
   logic [LAYERS-1:0][15:0] tanl_q;
 
@@ -246,26 +277,26 @@ module tm_extrap
   always_comb begin
     for (int l = 0; l < LAYERS; l++) begin
       for (int k = 0; k < 3; k++) begin
-        po_d[l][k] = 21'($signed(yl4[l]) * $signed({1'b0, tanl_q[l][4*k +: 4]}));
+        po_d[l][k] = 21'($signed(yl5[l]) * $signed({1'b0, tanl_q[l][4*k +: 4]}));
       end
-      po_d[l][3] = 21'($signed(yl4[l]) * $signed(tanl_q[l][15:12]));
+      po_d[l][3] = 21'($signed(yl5[l]) * $signed(tanl_q[l][15:12]));
     end
   end
 
-  logic signed [20:0]      po5 [LAYERS][4];
-  logic [LAYERS-1:0][15:0] xl5;
-  logic [3:0]              index5;
-  side_t                   side5;
+  logic signed [20:0]      po6 [LAYERS][4];
+  logic [LAYERS-1:0][15:0] xl6;
+  logic [3:0]              index6;
+  side_t                   side6;
 
-  always_ff @(posedge stage_clk[5]) begin
-    side5  <= side4;
-    po5    <= po_d;
-    xl5    <= xl4;
-    index5 <= index4;
+  always_ff @(posedge stage_clk[6]) begin
+    side6  <= side5;
+    po6    <= po_d;
+    xl6    <= xl5;
+    index6 <= index5;
   end
 
   // --------------------------------------------------------------------------
-  // Stage 6: stereo offset
+  // Stage 7: stereo offset
   // --------------------------------------------------------------------------
 
   logic signed [35:0]      off_sum [LAYERS];
@@ -275,26 +306,26 @@ module tm_extrap
     for (int l = 0; l < LAYERS; l++) begin
       off_sum[l] = '0;
       for (int k = 0; k < 4; k++) begin
-        off_sum[l] = off_sum[l] + (36'(po5[l][k]) <<< (4 * k));
+        off_sum[l] = off_sum[l] + (36'(po6[l][k]) <<< (4 * k));
       end
       off_d[l]   = sat16(off_sum[l] >>> 15);
     end
   end
 
-  logic [LAYERS-1:0][15:0] off6;
-  logic [LAYERS-1:0][15:0] xl6;
-  logic [3:0]              index6;
-  side_t                   side6;
+  logic [LAYERS-1:0][15:0] off7;
+  logic [LAYERS-1:0][15:0] xl7;
+  logic [3:0]              index7;
+  side_t                   side7;
 
-  always_ff @(posedge stage_clk[6]) begin
-    side6  <= side5;
-    off6   <= off_d;
-    xl6    <= xl5;
-    index6 <= index5;
+  always_ff @(posedge stage_clk[7]) begin
+    side7  <= side6;
+    off7   <= off_d;
+    xl7    <= xl6;
+    index7 <= index6;
   end
 
   // --------------------------------------------------------------------------
-  // Stage 7: window centre and half-width
+  // Stage 8: window centre and half-width
   // --------------------------------------------------------------------------
 
   logic [LAYERS-1:0][15:0] centre_d;
@@ -302,26 +333,26 @@ module tm_extrap
 
   always_comb begin
     for (int l = 0; l < LAYERS; l++) begin
-      centre_d[l] = sat16(36'($signed(xl6[l])) + 36'($signed(off6[l])));
-      width_d[l]  = win[l][index6];
+      centre_d[l] = sat16(36'($signed(xl7[l])) + 36'($signed(off7[l])));
+      width_d[l]  = win[l][index7];
     end
   end
 
-  logic [LAYERS-1:0][15:0] centre7;
-  logic [LAYERS-1:0][11:0] width7;
-  logic [LAYERS-1:0][15:0] off7;
+  logic [LAYERS-1:0][15:0] centre8;
+  logic [LAYERS-1:0][11:0] width8;
+  logic [LAYERS-1:0][15:0] off8;
 
-  side_t side7;
+  side_t side8;
 
-  always_ff @(posedge stage_clk[7]) begin
-    side7   <= side6;
-    centre7 <= centre_d;
-    width7  <= width_d;
-    off7    <= off6;
+  always_ff @(posedge stage_clk[8]) begin
+    side8   <= side7;
+    centre8 <= centre_d;
+    width8  <= width_d;
+    off8    <= off7;
   end
 
   // --------------------------------------------------------------------------
-  // Stage 8: window edges
+  // Stage 9: window edges
   // --------------------------------------------------------------------------
 
   logic [LAYERS-1:0][15:0] lo_d;
@@ -329,25 +360,25 @@ module tm_extrap
 
   always_comb begin
     for (int l = 0; l < LAYERS; l++) begin
-      lo_d[l] = sat16(36'($signed(centre7[l])) - 36'($signed({1'b0, width7[l]})));
-      hi_d[l] = sat16(36'($signed(centre7[l])) + 36'($signed({1'b0, width7[l]})));
+      lo_d[l] = sat16(36'($signed(centre8[l])) - 36'($signed({1'b0, width8[l]})));
+      hi_d[l] = sat16(36'($signed(centre8[l])) + 36'($signed({1'b0, width8[l]})));
     end
   end
 
-  side_t side8;
+  side_t side9;
 
-  always_ff @(posedge stage_clk[8]) begin
-    side8   <= side7;
+  always_ff @(posedge stage_clk[9]) begin
+    side9   <= side8;
     out_lo  <= lo_d;
     out_hi  <= hi_d;
-    out_off <= off7;
+    out_off <= off8;
   end
 
   assign out_valid = valid_q[STAGES];
-  assign out_tag   = side8.tag;
-  assign out_tx    = side8.tx;
-  assign out_event = side8.event_num;
-  assign out_last  = side8.last;
-  assign out_empty = side8.empty;
+  assign out_tag   = side9.tag;
+  assign out_tx    = side9.tx;
+  assign out_event = side9.event_num;
+  assign out_last  = side9.last;
+  assign out_empty = side9.empty;
 
 endmodule
