@@ -358,7 +358,7 @@ module tm_core
     .ix_count         (ix_count)
   );
 
-  logic                            lk_buf;
+  logic [LAYERS-1:0]               lk_buf;
   logic [LAYERS-1:0][5:0]          lk_lo;
   logic [LAYERS-1:0][5:0]          lk_hi;
   logic [LAYERS-1:0][HITNUM_W-1:0] lk_start;

@@ -56,7 +56,7 @@ module tm_dispatch
   input  logic                              hit_overflow,
 
   // sector index
-  output logic                              lk_buf,
+  output logic [LAYERS-1:0]                 lk_buf,
   output logic [LAYERS-1:0][5:0]            lk_lo,
   output logic [LAYERS-1:0][5:0]            lk_hi,
   input  logic [LAYERS-1:0][HITNUM_W-1:0]   lk_start,
@@ -364,9 +364,12 @@ module tm_dispatch
     look_slot_q <= {look_slot_q[2:1], check_ptr_q[2:0]};
   end
 
-  // The lookup registers load every cycle; only a taken check reads the answer
+  // The lookup registers load every cycle; only a taken check reads the answer.
+  // Each layer's table read gets its own copy of the buffer select, which
+  // drives some hundred multiplexers in each (run 09: 61 paths from the one
+  // register missed by up to 60 ps).
   always_ff @(posedge clk) begin
-    lk_buf <= compare_buf;
+    lk_buf <= {LAYERS{compare_buf}};
     for (int l = 0; l < LAYERS; l++) begin
       lk_lo[l] <= sector(q_entry[check_ptr_q[2:0]].lo[l][15:10]);
       lk_hi[l] <= sector(q_entry[check_ptr_q[2:0]].hi[l][15:10]);

@@ -23,7 +23,7 @@ module tm_sector_index
   input  logic [COUNT_W-1:0]                ix_count,
 
   // lookup
-  input  logic                              lk_buf,
+  input  logic [LAYERS-1:0]                 lk_buf,
   input  logic [LAYERS-1:0][5:0]            lk_lo,
   input  logic [LAYERS-1:0][5:0]            lk_hi,
   output logic [LAYERS-1:0][HITNUM_W-1:0]   lk_start,
@@ -142,11 +142,11 @@ module tm_sector_index
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < LAYERS; l++) begin
-      start_read[l]  <= lk_buf ? first_q[1][l][lk_lo[l]] : first_q[0][l][lk_lo[l]];
-      end_read[l]    <= lk_buf ? first_q[1][l][6'(lk_hi[l] + 6'd1)] : first_q[0][l][6'(lk_hi[l] + 6'd1)];
-      start_empty[l] <= lk_buf ? (7'(lk_lo[l]) >= fill_q[1][l]) : (7'(lk_lo[l]) >= fill_q[0][l]);
-      end_empty[l]   <= lk_buf ? (7'(lk_hi[l]) + 7'd1 >= fill_q[1][l]) : (7'(lk_hi[l]) + 7'd1 >= fill_q[0][l]);
-      count_read[l]  <= count_q[lk_buf][l];
+      start_read[l]  <= lk_buf[l] ? first_q[1][l][lk_lo[l]] : first_q[0][l][lk_lo[l]];
+      end_read[l]    <= lk_buf[l] ? first_q[1][l][6'(lk_hi[l] + 6'd1)] : first_q[0][l][6'(lk_hi[l] + 6'd1)];
+      start_empty[l] <= lk_buf[l] ? (7'(lk_lo[l]) >= fill_q[1][l]) : (7'(lk_lo[l]) >= fill_q[0][l]);
+      end_empty[l]   <= lk_buf[l] ? (7'(lk_hi[l]) + 7'd1 >= fill_q[1][l]) : (7'(lk_hi[l]) + 7'd1 >= fill_q[0][l]);
+      count_read[l]  <= count_q[lk_buf[l]][l];
     end
   end
 
