@@ -486,8 +486,10 @@ balance with the tiles.
 
 VDD and VSS bumps lie on a 50 um grid over the whole die except the PLL
 keep-out, alternating between the rails. The PLL has its own supply. The top's
-grid has straps on M7, M8 and M9 and joins each tile's M6 straps. A tile's grid
-has M1 and M2 rails and M5 and M6 straps, with its pins on M6.
+grid has M1 and M2 rails, M5 and M6 straps over its own cells and the SRAMs,
+and straps on M7, M8 and M9, and it joins each tile's M6 straps. A tile's grid
+has M1 and M2 rails and M5 and M6 straps, with its pins on M6. A bump's pad
+feeds the M9 strap of its rail beneath it over 16 um of its length.
 
 The static IR drop is limited to 3 % a rail at 1.25 times the peak power, which
 is the power of the sustained full-window workload. The drop grows with the
@@ -506,9 +508,13 @@ Total at the workload's power          2.4 %    15.1 mV
 The top carries the current of all eight tiles
 from the bumps through M9 to M7, while a tile spreads its own current over about
 100 um of M5 and M6, so the top takes the larger share. The analysis counts
-3 mW for each SRAM and takes the activity of the rest from the workload run.
+for each SRAM the power that its timing view gives at the workload's activity
+and 3 mW more, and takes the activity of the rest from the workload run.
 Idle lanes are clock gated and their operands held, and SLVT cells are used only
-on paths that need them, at most 35 % of the cells.
+on paths that need them, at most 35 % of the cells. Each SRAM's clock is gated
+by its chip enable inside its wrapper (``tm_sram``): the SRAM's clock pin draws
+the same energy at every edge, enabled or not, and under the workload an SRAM
+is enabled in about one cycle in nine.
 
 14 Test
 =======

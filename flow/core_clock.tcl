@@ -19,20 +19,6 @@ proc pin_center {iterm} {
   return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
-# Adds a clock buffer at x y (um) from input_net to a new net, and returns
-# that net. Legalization moves it to the nearest free site later.
-proc add_clock_buffer {name master x y input_net} {
-  set block [ord::get_db_block]
-  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  $cell setLocation [expr {round($x * [$block getDefUnits])}] [expr {round($y * [$block getDefUnits])}]
-  $cell setPlacementStatus PLACED
-  set output [odb::dbNet_create $block ${name}_out]
-  $output setSigType CLOCK
-  [$cell findITerm A] connect $input_net
-  [$cell findITerm Y] connect $output
-  return $output
-}
-
 # ----------------------------------------------------------------------------
 # Floorplan points
 # ----------------------------------------------------------------------------
@@ -40,20 +26,31 @@ proc add_clock_buffer {name master x y input_net} {
 set clock_net [$block findNet core_clk]
 set tiles {}
 set srams {}
+# Each SRAM's clock comes through the clock gate of its tm_sram wrapper,
+# which stands beside the SRAM's clock pin; the gate's clock pin is on the net
 foreach iterm [$clock_net getITerms] {
-  switch [[[$iterm getInst] getMaster] getName] {
+  set inst [$iterm getInst]
+  switch -glob [[$inst getMaster] getName] {
     tm_tile         { lappend tiles $iterm }
-    fakeram_256x128 { lappend srams $iterm }
+    fakeram_256x128 { error "[$inst getName] is clocked from core_clk directly, not through its wrapper's gate" }
+    ICG* {
+      if {[string match *u_sram.u_gate.u_icg [$inst getName]]} {
+        lappend srams $iterm
+      }
+    }
   }
+}
+if {[llength $srams] != 16} {
+  error "[llength $srams] SRAM clock gates found on core_clk, not 16"
 }
 
 # ----------------------------------------------------------------------------
 # Macro clock pins off the register tree
 # ----------------------------------------------------------------------------
 
-# The SRAMs are hung on the register tree after it is built, so that the
-# tree builder does not give them a macro tree of their own. The tiles stay
-# on the net as sinks with their insertion delay.
+# The SRAMs' clock gates are hung on the register tree after it is built,
+# so that the tree builder does not give the SRAMs a macro tree of their
+# own. The tiles stay on the net as sinks with their insertion delay.
 foreach iterm $srams {
   $iterm disconnect
 }
@@ -133,10 +130,10 @@ proc finish_clock_trunk {} {
   # SRAM clock pins
   # --------------------------------------------------------------------------
 
-  # Each SRAM gets a buffer of its own beside its clock pin, which is too
-  # heavy for a leaf net. It is fed by the net that feeds the nearest
-  # ungated leaf buffer of the register tree, so the SRAM is clocked with
-  # the registers around it.
+  # Each SRAM's clock gate drives the SRAM's clock pin, which is too heavy
+  # for a leaf net. The gate is fed by the net that feeds the nearest
+  # ungated leaf buffer of the register tree, so the gate stands where a
+  # leaf buffer would, and the SRAM is clocked with the registers around it.
   set leaves {}
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
@@ -160,7 +157,6 @@ proc finish_clock_trunk {} {
       lappend leaves [list $inst $input]
     }
   }
-  set index 0
   foreach iterm $srams {
     lassign [pin_center $iterm] x y
     set best ""
@@ -174,9 +170,7 @@ proc finish_clock_trunk {} {
         set best $input
       }
     }
-    set net [add_clock_buffer clock_sram_$index BUFx6f_ASAP7_75t_R [expr {$x - 1.0}] [expr {$y - 1.0}] $best]
-    $iterm connect $net
-    incr index
+    $iterm connect $best
   }
 
   # --------------------------------------------------------------------------
@@ -240,7 +234,7 @@ proc finish_clock_trunk {} {
   }
   puts [format "ring_clk: registers at %.1f ps behind %d buffers, core_clk's at %.1f ps" $ring_mean $step $core_mean]
 
-  # SRAM buffers and tile delays keep their cells through the repairs
+  # Tile and ring delays keep their cells through the repairs
   foreach inst [$block getInsts] {
     if {[string match clock_* [$inst getName]]} {
       set_dont_touch [$inst getName]

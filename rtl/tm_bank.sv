@@ -9,6 +9,7 @@ module tm_bank
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   input  logic              req_valid,
   input  logic              req_buf,
@@ -137,12 +138,13 @@ module tm_bank
 
   for (genvar k = 0; k < 2; k++) begin : g_sram
     tm_sram u_sram (
-      .clk   (clk),
-      .ce    (ce_q[k]),
-      .we    (we_q[k]),
-      .addr  (addr_q[k]),
-      .wdata (wdata_q),
-      .rdata (sram_rdata[k])
+      .clk         (clk),
+      .test_enable (scan_en),
+      .ce          (ce_q[k]),
+      .we          (we_q[k]),
+      .addr        (addr_q[k]),
+      .wdata       (wdata_q),
+      .rdata       (sram_rdata[k])
     );
   end
 

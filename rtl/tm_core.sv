@@ -589,6 +589,7 @@ module tm_core
   ) u_bank_0 (
     .clk       (core_clk),
     .rst_n     (core_rst_sync_n),
+    .scan_en   (scan_en),
     .req_valid (bank_req_valid_q[0]),
     .req_buf   (bank_req_buf_q[0]),
     .req_addr  (bank_req_addr_q[0]),
@@ -618,6 +619,7 @@ module tm_core
   ) u_bank_1 (
     .clk       (core_clk),
     .rst_n     (core_rst_sync_n),
+    .scan_en   (scan_en),
     .req_valid (bank_req_valid_q[1]),
     .req_buf   (bank_req_buf_q[1]),
     .req_addr  (bank_req_addr_q[1]),
@@ -647,6 +649,7 @@ module tm_core
   ) u_bank_2 (
     .clk       (core_clk),
     .rst_n     (core_rst_sync_n),
+    .scan_en   (scan_en),
     .req_valid (bank_req_valid_q[2]),
     .req_buf   (bank_req_buf_q[2]),
     .req_addr  (bank_req_addr_q[2]),
@@ -676,6 +679,7 @@ module tm_core
   ) u_bank_3 (
     .clk       (core_clk),
     .rst_n     (core_rst_sync_n),
+    .scan_en   (scan_en),
     .req_valid (bank_req_valid_q[3]),
     .req_buf   (bank_req_buf_q[3]),
     .req_addr  (bank_req_addr_q[3]),
@@ -705,6 +709,7 @@ module tm_core
   ) u_bank_4 (
     .clk       (core_clk),
     .rst_n     (core_rst_sync_n),
+    .scan_en   (scan_en),
     .req_valid (bank_req_valid_q[4]),
     .req_buf   (bank_req_buf_q[4]),
     .req_addr  (bank_req_addr_q[4]),
@@ -734,6 +739,7 @@ module tm_core
   ) u_bank_5 (
     .clk       (core_clk),
     .rst_n     (core_rst_sync_n),
+    .scan_en   (scan_en),
     .req_valid (bank_req_valid_q[5]),
     .req_buf   (bank_req_buf_q[5]),
     .req_addr  (bank_req_addr_q[5]),
@@ -763,6 +769,7 @@ module tm_core
   ) u_bank_6 (
     .clk       (core_clk),
     .rst_n     (core_rst_sync_n),
+    .scan_en   (scan_en),
     .req_valid (bank_req_valid_q[6]),
     .req_buf   (bank_req_buf_q[6]),
     .req_addr  (bank_req_addr_q[6]),
@@ -792,6 +799,7 @@ module tm_core
   ) u_bank_7 (
     .clk       (core_clk),
     .rst_n     (core_rst_sync_n),
+    .scan_en   (scan_en),
     .req_valid (bank_req_valid_q[7]),
     .req_buf   (bank_req_buf_q[7]),
     .req_addr  (bank_req_addr_q[7]),
