@@ -232,10 +232,20 @@ module tm_bank
   // Assertions
   // --------------------------------------------------------------------------
 
+  // From a random start the registers that feed the check hold any value
+  // until a reset has acted on them, so it is judged from the first reset on
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // A read of the buffer being loaded would leave one of the two accesses undone
   for (genvar k = 0; k < 2; k++) begin : g_check
     a_read_write_apart : assert property (
-      @(posedge clk) disable iff (!rst_n)
+      @(posedge clk) disable iff (!rst_n || !reset_seen)
       !(req_valid && req_buf == 1'(k) && wr_valid && wr_layer == LAYER && wr_buf == 1'(k))
     );
   end
