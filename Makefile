@@ -13,7 +13,8 @@ include tools/sim.mk
 
 .DELETE_ON_ERROR:
 .PHONY: all synth-tile place-tile views-tile synth-core place-core images scan-sim clean FORCE \
-  layout cts-tile route-tile gds-tile cts-core route-core gds-core images-routed views-core handoff signoff
+  layout cts-tile route-tile gds-tile cts-core route-core gds-core images-routed views-core handoff signoff \
+  bumps
 
 BUILD = build
 TILE  = $(BUILD)/tm_tile
@@ -293,6 +294,11 @@ handoff: gds-tile views-tile gds-core views-core
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
+
+# Sign-off's supply feed points follow the top's grid and die: the committed
+# table is written again after a change of either
+bumps: $(CORE)/floorplan/3_grid.odb
+	python3 scripts/bumps.py $(CORE)/floorplan/3_grid.def signoff/tm_core.bumps.toml
 
 # Both levels from the sources to GDS and hand-off views, the sign-off
 # command on each, tile first, and the project's own checks. Every part

@@ -2,7 +2,7 @@
 # tm_core.toml - sign-off configuration of the track matcher core
 # ============================================================================
 
-include = "signoff/tm_core.limits.toml"
+include = ["signoff/tm_core.limits.toml", "signoff/tm_core.bumps.toml"]
 design  = "signoff/designs/tm_core.json"
 
 # The top holds about 150,000 cells and eight blocks, so every tool gets
@@ -151,38 +151,9 @@ reason = "DLLx1 lockup latches at the end of each top segment and between clock 
 # Power
 # ----------------------------------------------------------------------------
 
-# Bumps on the 50 um grid, alternating between the rails along rows and
-# columns, none over the PLL keep-out. Each bump column is centred on an M9
-# pair, and a bump feeds the strap of its own rail, 4 um to one side.
-[power.sources]
-VDD = [
-  ["M9",  28.2,  25.0], ["M9",  28.2, 125.0], ["M9",  28.2, 225.0], ["M9",  28.2, 325.0],
-  ["M9",  78.2,  75.0], ["M9",  78.2, 175.0], ["M9",  78.2, 275.0], ["M9",  78.2, 375.0],
-  ["M9", 128.2,  25.0], ["M9", 128.2, 125.0], ["M9", 128.2, 225.0], ["M9", 128.2, 325.0],
-  ["M9", 178.2,  75.0], ["M9", 178.2, 175.0], ["M9", 178.2, 275.0], ["M9", 178.2, 375.0],
-  ["M9", 228.2,  25.0], ["M9", 228.2, 125.0], ["M9", 228.2, 225.0], ["M9", 228.2, 325.0],
-  ["M9", 278.2,  75.0], ["M9", 278.2, 175.0], ["M9", 278.2, 275.0], ["M9", 278.2, 375.0],
-  ["M9", 328.2,  25.0], ["M9", 328.2, 125.0], ["M9", 328.2, 225.0], ["M9", 328.2, 325.0],
-  ["M9", 378.2,  75.0], ["M9", 378.2, 175.0], ["M9", 378.2, 275.0], ["M9", 378.2, 375.0],
-  ["M9", 428.2,  25.0], ["M9", 428.2, 125.0], ["M9", 428.2, 225.0], ["M9", 428.2, 325.0],
-  ["M9", 478.2,  75.0], ["M9", 478.2, 175.0], ["M9", 478.2, 275.0], ["M9", 478.2, 375.0],
-  ["M9", 528.2,  25.0], ["M9", 528.2, 125.0], ["M9", 528.2, 225.0], ["M9", 528.2, 325.0],
-  ["M9", 578.2,  75.0], ["M9", 578.2, 175.0], ["M9", 578.2, 275.0],
-]
-VSS = [
-  ["M9",  20.2,  75.0], ["M9",  20.2, 175.0], ["M9",  20.2, 275.0], ["M9",  20.2, 375.0],
-  ["M9",  70.2,  25.0], ["M9",  70.2, 125.0], ["M9",  70.2, 225.0], ["M9",  70.2, 325.0],
-  ["M9", 120.2,  75.0], ["M9", 120.2, 175.0], ["M9", 120.2, 275.0], ["M9", 120.2, 375.0],
-  ["M9", 170.2,  25.0], ["M9", 170.2, 125.0], ["M9", 170.2, 225.0], ["M9", 170.2, 325.0],
-  ["M9", 220.2,  75.0], ["M9", 220.2, 175.0], ["M9", 220.2, 275.0], ["M9", 220.2, 375.0],
-  ["M9", 270.2,  25.0], ["M9", 270.2, 125.0], ["M9", 270.2, 225.0], ["M9", 270.2, 325.0],
-  ["M9", 320.2,  75.0], ["M9", 320.2, 175.0], ["M9", 320.2, 275.0], ["M9", 320.2, 375.0],
-  ["M9", 370.2,  25.0], ["M9", 370.2, 125.0], ["M9", 370.2, 225.0], ["M9", 370.2, 325.0],
-  ["M9", 420.2,  75.0], ["M9", 420.2, 175.0], ["M9", 420.2, 275.0], ["M9", 420.2, 375.0],
-  ["M9", 470.2,  25.0], ["M9", 470.2, 125.0], ["M9", 470.2, 225.0], ["M9", 470.2, 325.0],
-  ["M9", 520.2,  75.0], ["M9", 520.2, 175.0], ["M9", 520.2, 275.0],
-  ["M9", 570.2,  25.0], ["M9", 570.2, 125.0], ["M9", 570.2, 225.0], ["M9", 570.2, 325.0],
-]
+# The feed points of sign-off's drop analysis, one bump pad of the 50 um grid
+# as four points on the M9 strap of its rail, are in signoff/tm_core.bumps.toml,
+# which scripts/bumps.py writes from the top's grid (make bumps).
 
 # The loader reads each hit slot's x, layer and valid bit. Bits 16 to 28
 # are reserved in the hit format, and the port keeps the format whole.
