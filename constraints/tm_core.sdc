@@ -214,6 +214,27 @@ if {$mode ne "shift"} {
   set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_ports {ring_in_ready ring_out_valid}] $ring_period
 }
 
+# While shifting, scan_en holds every scan flop on SI, so a crossing's
+# functional path into a scan flop's D pin is never captured. Timed as it
+# stands, its hold against the other clock's tree took some 300 ps of hold
+# buffers on the ring FIFO's read path, which then missed setup in the
+# functional modes by 77 ps (run 09). The chains' own crossings go through SI
+# and the lockup latches, and stay timed.
+if {$mode eq "shift"} {
+  foreach {launch capture} {ring_clk core_clk core_clk ring_clk} {
+    set d_pins {}
+    foreach pin [all_registers -clock $capture -edge_triggered -data_pins] {
+      if {[get_property $pin lib_pin_name] eq "D" &&
+          [string match SDF* [get_property [get_property $pin instance] ref_name]]} {
+        lappend d_pins $pin
+      }
+    }
+    if {[llength $d_pins]} {
+      set_false_path -from [get_clocks $launch] -to $d_pins
+    }
+  }
+}
+
 # tck and core_clk: BIST request, done flag and status word
 set_max_delay -ignore_clock_latency -from [get_clocks tck] -to [get_clocks core_clk] $crossing_bound
 set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks tck] $crossing_bound
