@@ -12,9 +12,12 @@ set dbu   [$block getDefUnits]
 # Outline
 # ----------------------------------------------------------------------------
 
-# The core holds the scan netlist's cells at 68 % and is 1.2 times as high
-# as wide. Margins of two rows keep the edge pins clear of the rails.
-set utilization 0.68
+# The core is 1.2 times as high as wide, and is sized for the routed cells
+# to fill 68 % of it. The tree, the repairs and hold buffers add about a
+# tenth to the scan netlist's cell area (run 09: 68 % before, 75.1 % routed),
+# so the scan netlist's cells are placed at 62 %. Margins of two rows keep
+# the edge pins clear of the rails.
+set utilization 0.62
 set aspect      1.2
 set margin      0.54
 foreach lib [[ord::get_db] getLibs] {

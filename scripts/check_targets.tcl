@@ -134,12 +134,11 @@ if {$cells == 0} {
 # Tile outline
 # ----------------------------------------------------------------------------
 
-# The outline is sized for the scan netlist's cells at 68 %, but the routed
-# core also holds the clock tree, repair and hold cells, and repair rebuilds
-# netlist logic under new names, so the synthesized cells cannot be told
-# apart here. Every standard cell of the routed core is therefore counted,
-# over the core less its macros, and held within 3 points of 68 %, as the
-# placed layout is.
+# The routed core holds the clock tree, repair and hold cells besides the
+# scan netlist's, and repair rebuilds netlist logic under new names, so the
+# synthesized cells cannot be told apart here. Every standard cell of the
+# routed core is therefore counted, over the core less its macros, and held
+# within 3 points of 68 %.
 if {$level eq "tm_tile"} {
   set core [$block getCoreArea]
   set core_area [expr {([$core xMax] - [$core xMin]) * ([$core yMax] - [$core yMin]) / ($dbu * $dbu)}]
