@@ -9,11 +9,11 @@
 # (the grid stage's or any later one) and writes the [power.sources] table
 # that signoff/tm_core.toml includes.
 #
-# Bumps lie on the 50 um grid of the specification, at x = 24.2 + 50 i and
-# y = 25 + 50 j, and alternate between the rails along rows and columns:
-# VDD where i + j is even. A bump's column is centred on an M9 pair, and its
-# pad, 16 um across, feeds the strap of its own rail 4 um to one side. The
-# pad is modelled as four feed points on that strap, 4 um apart along it.
+# Bumps lie on the 50 um grid of the specification. Each column is centred
+# on a pair of M9 straps (VSS, then VDD 8 um east), the rows are at
+# y = 25 + 50 j, and the rails alternate along rows and columns: VDD where
+# i + j is even for column i. A bump's pad, 16 um across, feeds the strap of
+# its own rail, modelled as four feed points on it, 4 um apart along it.
 # A bump is left out where its pad would overlap the PLL keep-out (the
 # northeast 60 x 60 um) or reach past the end of its strap.
 
@@ -21,9 +21,8 @@ import re
 import sys
 
 PITCH = 50.0
-COLUMN_X0 = 24.2
 ROW_Y0 = 25.0
-RAIL_OFFSET = 4.0
+PAIR = 8.0
 PAD = 16.0
 POINTS = (-6.0, -2.0, 2.0, 6.0)
 KEEPOUT = 60.0
@@ -63,18 +62,22 @@ def read_def(path):
 
 
 def feed_points(width, height, straps):
+    columns = sorted({s[0] for s in straps["VSS"]
+                      if any(abs(v[0] - s[0] - PAIR) < 1e-3 for v in straps["VDD"])})
+    if not columns:
+        raise SystemExit("no M9 pair of VSS and VDD straps 8 um apart")
     points = {"VDD": [], "VSS": []}
-    for i in range(int(width // PITCH) + 1):
+    half = PAD / 2
+    for i, vss_x in enumerate(columns):
+        centre = vss_x + PAIR / 2
         for j in range(int(height // PITCH) + 1):
-            column = COLUMN_X0 + PITCH * i
             y = ROW_Y0 + PITCH * j
             rail = "VDD" if (i + j) % 2 == 0 else "VSS"
-            x = column + (RAIL_OFFSET if rail == "VDD" else -RAIL_OFFSET)
-            half = PAD / 2
-            if column + half > width - KEEPOUT and y + half > height - KEEPOUT:
+            x = vss_x + PAIR if rail == "VDD" else vss_x
+            if centre + half > width - KEEPOUT and y + half > height - KEEPOUT:
                 continue
             strap = [s for s in straps[rail] if abs(s[0] - x) < 1e-3]
-            if not strap or not any(s[1] <= y - half and s[2] >= y + half for s in strap):
+            if not any(s[1] <= y - half and s[2] >= y + half for s in strap):
                 continue
             points[rail] += [(x, y + offset) for offset in POINTS]
     return points
