@@ -150,11 +150,18 @@ $(TILE)/cts/inputs: $(TILE)/place/tm_tile.def flow/cts.tcl $(LAYOUT_FLOW) $(TILE
 $(TILE)/cts/tm_tile.def: $(TILE)/cts/inputs
 	$(TILE_LAYOUT) IN_DB=$(TILE)/place/tm_tile.odb $(PNR) $(PNR_LOG) $(@D)/cts.log flow/cts.tcl
 
-$(TILE)/final/inputs: $(TILE)/cts/tm_tile.def flow/route.tcl $(LAYOUT_FLOW) $(TILE_SDC) FORCE
+$(TILE)/route/inputs: $(TILE)/cts/tm_tile.def flow/route.tcl $(LAYOUT_FLOW) $(TILE_SDC) FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(FLOW_COMMON),$(TILE_LAYOUT) $(PNR))
+
+$(TILE)/route/tm_tile.def: $(TILE)/route/inputs
+	$(TILE_LAYOUT) IN_DB=$(TILE)/cts/tm_tile.odb $(PNR) $(PNR_LOG) $(@D)/route.log flow/route.tcl
+
+# The last setup misses are mended by threshold swaps on the routed database
+$(TILE)/final/inputs: $(TILE)/route/tm_tile.def flow/eco.tcl $(LAYOUT_FLOW) $(TILE_SDC) FORCE
 	$(call stamp,$(filter-out FORCE,$^) $(FLOW_COMMON),$(TILE_LAYOUT) $(PNR))
 
 $(TILE)/final/tm_tile.def: $(TILE)/final/inputs
-	$(TILE_LAYOUT) IN_DB=$(TILE)/cts/tm_tile.odb $(PNR) $(PNR_LOG) $(@D)/route.log flow/route.tcl
+	$(TILE_LAYOUT) IN_DB=$(TILE)/route/tm_tile.odb $(PNR) $(PNR_LOG) $(@D)/eco.log flow/eco.tcl
 
 $(TILE)/final/tm_tile.gds: $(TILE)/final/tm_tile.def flow/def2gds.py
 	$(call stream,$<,$(SRAM_LEF))
@@ -243,11 +250,18 @@ $(CORE)/cts/inputs: $(CORE)/place/tm_core.def $(TILE)/views/tm_tile_FF.lib flow/
 $(CORE)/cts/tm_core.def: $(CORE)/cts/inputs
 	$(CORE_LAYOUT) IN_DB=$(CORE)/place/tm_core.odb $(PNR) $(PNR_LOG) $(@D)/cts.log flow/cts.tcl
 
-$(CORE)/final/inputs: $(CORE)/cts/tm_core.def flow/route.tcl $(LAYOUT_FLOW) $(CORE_SDC) FORCE
+$(CORE)/route/inputs: $(CORE)/cts/tm_core.def flow/route.tcl $(LAYOUT_FLOW) $(CORE_SDC) FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(FLOW_COMMON),$(CORE_LAYOUT) $(PNR))
+
+$(CORE)/route/tm_core.def: $(CORE)/route/inputs
+	$(CORE_LAYOUT) IN_DB=$(CORE)/cts/tm_core.odb $(PNR) $(PNR_LOG) $(@D)/route.log flow/route.tcl
+
+# The last setup misses are mended by threshold swaps on the routed database
+$(CORE)/final/inputs: $(CORE)/route/tm_core.def flow/eco.tcl $(LAYOUT_FLOW) $(CORE_SDC) FORCE
 	$(call stamp,$(filter-out FORCE,$^) $(FLOW_COMMON),$(CORE_LAYOUT) $(PNR))
 
 $(CORE)/final/tm_core.def: $(CORE)/final/inputs
-	$(CORE_LAYOUT) IN_DB=$(CORE)/cts/tm_core.odb $(PNR) $(PNR_LOG) $(@D)/route.log flow/route.tcl
+	$(CORE_LAYOUT) IN_DB=$(CORE)/route/tm_core.odb $(PNR) $(PNR_LOG) $(@D)/eco.log flow/eco.tcl
 
 $(CORE)/final/tm_core.gds: $(CORE)/final/tm_core.def $(TILE)/final/tm_tile.gds flow/def2gds.py
 	$(call stream,$<,$(TILE)/views/tm_tile.lef $(SRAM_LEF),$(TILE)/final/tm_tile.gds)

@@ -5,13 +5,13 @@
 .PHONY: ci ci-steps
 
 CI_DIR    = build/ci
-CI_CHECKS = lock,design,bench,mutants
+CI_CHECKS = lock,design,bench,coverage,mutants
 CI_LEVELS = tm_tile tm_core
 CI_JOBS   = 12
 CI_STEPS  = tools lock \
   $(foreach level,$(CI_LEVELS),sources-$(level)) \
   $(foreach level,$(CI_LEVELS),early-$(level) floorplan-$(level) chains-$(level)) \
-  floorplan-bad \
+  floorplan-bad bumps bumps-bad \
   $(foreach level,$(CI_LEVELS),equivalence-$(level)) \
   $(foreach level,$(CI_LEVELS),route-$(level) targets-$(level)) targets-bad \
   flat-timing flat-bad gatesim gatesim-bad
@@ -111,6 +111,19 @@ ci-floorplan-bad:
 	grep -qx "tm_core floorplan: 10 failed" $(CI_DIR)/floorplan-bad.tm_core')
 
 # ----------------------------------------------------------------------------
+# Sign-off's supply feed points
+# ----------------------------------------------------------------------------
+
+# The committed table must be the one that the top's grid gives
+ci-bumps: build/tm_core/floorplan/3_grid.odb
+	$(call ci_step,bumps,sh -c 'python3 scripts/bumps.py build/tm_core/floorplan/3_grid.def $(CI_DIR)/bumps.toml && \
+	  diff signoff/tm_core.bumps.toml $(CI_DIR)/bumps.toml')
+
+# A grid without M9 straps gives no table
+ci-bumps-bad:
+	$(call ci_step,bumps-bad,sh -c '! python3 scripts/bumps.py $(CI_BAD)/tm_core.def $(CI_DIR)/bumps-bad.toml')
+
+# ----------------------------------------------------------------------------
 # Equivalence of each level's last netlist with its RTL
 # ----------------------------------------------------------------------------
 
@@ -128,7 +141,7 @@ ci-equivalence-%:
 # of this step, which signoff/pending may list
 ci-route-%:
 	$(call ci_step,route-$*,sh -c '$(MAKE) --no-print-directory build/$*/final/$*.def && \
-	  python3 scripts/route_result.py build/$*/final/route.log build/$*/final/drc.rpt')
+	  python3 scripts/route_result.py build/$*/route/route.log build/$*/final/eco.log build/$*/final/drc.rpt')
 
 ci-targets-tm_tile ci-targets-tm_core: ci-targets-%: ci-route-%
 	$(call ci_step,targets-$*,$(MAKE) --no-print-directory targets-$*)

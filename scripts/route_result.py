@@ -12,20 +12,19 @@ def fail(message):
     sys.exit(1)
 
 
-if len(sys.argv) != 3:
-    fail("usage: route_result.py ROUTE_LOG DRC_REPORT")
-log_path, drc_path = sys.argv[1:]
+if len(sys.argv) != 4:
+    fail("usage: route_result.py ROUTE_LOG ECO_LOG DRC_REPORT")
+route_path, log_path, drc_path = sys.argv[1:]
 
-try:
-    text = open(log_path).read()
-except OSError as error:
-    fail(f"cannot read {log_path}: {error}")
-try:
-    drc_text = open(drc_path).read()
-except OSError as error:
-    fail(f"cannot read {drc_path}: {error}")
+texts = {}
+for path in (route_path, log_path, drc_path):
+    try:
+        texts[path] = open(path).read()
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+route_text, text, drc_text = texts[route_path], texts[log_path], texts[drc_path]
 
-# The routed, extracted report of the flow's last stage
+# The routed, extracted report after the ECO, the flow's last stage
 section = text.split("---- routed, extracted", 1)
 if len(section) != 2:
     fail(f"no routed report in {log_path}")
@@ -39,9 +38,9 @@ for kind in ("max", "min"):
     except ValueError:
         fail(f"unreadable worst {kind} slack '{match.group(1)}'")
 
-match = re.search(r"^detailed route: (\d+) violations$", text, re.M)
+match = re.search(r"^detailed route: (\d+) violations$", route_text, re.M)
 if not match:
-    fail(f"no violation count of the detailed route in {log_path}")
+    fail(f"no violation count of the detailed route in {route_path}")
 router = int(match.group(1))
 
 # Each violation in the checker's report begins with a line "violation type:"

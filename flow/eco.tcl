@@ -1,0 +1,98 @@
+# ============================================================================
+# eco.tcl - threshold swaps on the routed database
+# ============================================================================
+
+source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/clock_report.tcl
+
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+  source $::env(LAYOUT_HOOKS)
+}
+
+# Port budgets follow the tree, so the SDC is read with the tree built
+set ::clock_tree_built 1
+set_mode flow
+read_stage $::env(IN_DB)
+set_propagated_clock [all_clocks]
+add_shift_mode
+
+set design $::env(DESIGN_NAME)
+set out    $::env(OUT_DIR)
+set block  [ord::get_db_block]
+
+proc report_stage {title} {
+  puts "---- $title"
+  report_worst_slack -max -digits 1
+  report_tns -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -min -digits 1
+  report_design_area
+}
+
+# ----------------------------------------------------------------------------
+# Extracted wires
+# ----------------------------------------------------------------------------
+
+# Timing is read from a written SPEF, as the route stage reads it
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $out/routed.spef
+read_spef $out/routed.spef
+report_stage "routed, before the ECO"
+
+# ----------------------------------------------------------------------------
+# Threshold swaps
+# ----------------------------------------------------------------------------
+
+# Cells of one footprint differ only in threshold, with the same outline and
+# pins, so a swap keeps every wire and fill cell where the router put them.
+# Nothing is added, moved or resized, and the clock tree stays as built.
+set cells_before [llength [$block getInsts]]
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+
+if {[worst_slack -max] < 0} {
+  repair_timing -setup -sequence vt_swap -match_cell_footprint -skip_cell_moves -skip_last_gasp
+}
+
+set swapped 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters_before $name]} {
+    error "the ECO added $name"
+  }
+  set before [[[ord::get_db] findMaster [dict get $masters_before $name]] getWidth]
+  if {[[$inst getMaster] getWidth] != $before} {
+    error "the ECO changed the outline of $name"
+  }
+  if {[[$inst getMaster] getName] ne [dict get $masters_before $name]} {
+    incr swapped
+  }
+}
+if {[llength [$block getInsts]] != $cells_before} {
+  error "the ECO removed cells"
+}
+puts "threshold swaps: $swapped"
+
+# ----------------------------------------------------------------------------
+# Final database, netlist and checks
+# ----------------------------------------------------------------------------
+
+# The database is written before extraction, which drops the router's patches
+write_stage $design
+write_verilog -remove_cells [get_lib_cells {TAPCELL* FILLER* DECAP*}] $out/$design.v
+drt::check_drc -output_file $out/drc.rpt
+
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $out/$design.spef
+read_spef $out/$design.spef
+
+report_stage "routed, extracted"
+report_clock_tree "routed"
+report_clock_skew -digits 1
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout}
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_wire_length -summary -detailed_route
