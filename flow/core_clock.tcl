@@ -134,6 +134,10 @@ proc finish_clock_trunk {} {
   # for a leaf net. The gate is fed by the net that feeds the nearest
   # ungated leaf buffer of the register tree, so the gate stands where a
   # leaf buffer would, and the SRAM is clocked with the registers around it.
+  # The placer leaves the gate near its enable register, up to 80 um from
+  # the pin, where the smallest gate gave a 450 ps slew, so the gate is moved
+  # beside the pin, into the channel that the pin faces, and gets the drive
+  # of a leaf buffer. Legalization after the repairs finds it a site.
   set leaves {}
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
@@ -157,8 +161,28 @@ proc finish_clock_trunk {} {
       lappend leaves [list $inst $input]
     }
   }
+  set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
   foreach iterm $srams {
-    lassign [pin_center $iterm] x y
+    set gate [$iterm getInst]
+    set sram_pin ""
+    foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {[[[$load getInst] getMaster] getName] eq "fakeram_256x128"} {
+        set sram_pin $load
+      }
+    }
+    if {$sram_pin eq ""} {
+      error "[$gate getName] drives no SRAM"
+    }
+    lassign [pin_center $sram_pin] x y
+    set sram_box [[$sram_pin getInst] getBBox]
+    if {abs([um [$sram_box xMin]] - $x) < abs([um [$sram_box xMax]] - $x)} {
+      set x [expr {$x - 3.0}]
+    } else {
+      set x [expr {$x + 1.0}]
+    }
+    $gate swapMaster $gate_master
+    $gate setLocation [expr {round($x * [$block getDefUnits])}] [expr {round($y * [$block getDefUnits])}]
+    $gate setPlacementStatus PLACED
     set best ""
     set best_distance 1e12
     foreach leaf $leaves {
@@ -169,6 +193,12 @@ proc finish_clock_trunk {} {
         set best_distance $distance
         set best $input
       }
+    }
+    # The gate takes about as long as two leaf buffers, so it hangs one
+    # level further up the tree than the leaf buffer
+    set driver [$best getFirstOutput]
+    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      set best [[[$driver getInst] findITerm A] getNet]
     }
     $iterm connect $best
   }
@@ -207,6 +237,56 @@ proc finish_clock_trunk {} {
   }
 
   # --------------------------------------------------------------------------
+  # Registers that take the link and result inputs
+  # --------------------------------------------------------------------------
+
+  # Input budgets count from the late arrival at a register near the mean,
+  # and a register that takes an input is judged at its own early arrival,
+  # so the derates of the whole tree, some 50 ps at SS, come off every input
+  # path (run 10: seed inputs missed by 110 ps, 85 of them so). Each leaf
+  # net's registers that take an input and stand less than 20 ps behind the
+  # mean wait behind a buffer of their own, a round at a time.
+  set port_registers {}
+  set paths [find_timing_paths -from [get_ports {seed_* hit_* result_ready}] -path_delay max \
+    -group_path_count 100000 -endpoint_path_count 1]
+  foreach path $paths {
+    if {[catch {get_property [get_property $path endpoint] instance} cell] || $cell eq ""} {
+      continue
+    }
+    if {![regexp {^(S?DFF|SDF)} [get_property $cell ref_name]]} {
+      continue
+    }
+    foreach cell_pin [get_pins -of_objects $cell] {
+      if {[get_property $cell_pin lib_pin_name] eq "CLK"} {
+        dict set port_registers [get_full_name $cell] $cell_pin
+      }
+    }
+  }
+  puts "[dict size $port_registers] registers take the link and result inputs"
+  set step 0
+  for {set round 0} {$round < 3} {incr round} {
+    estimate_parasitics -placement
+    set mean [register_mean SS]
+    set groups [dict create]
+    foreach name [dict keys $port_registers] {
+      set pin [dict get $port_registers $name]
+      if {[clock_arrival $pin SS] < $mean + 20.0} {
+        dict lappend groups [get_full_name [get_nets -of_objects $pin]] $pin
+      }
+    }
+    puts [format "round %d: %d registers to delay on %d leaf nets, mean %.1f ps" $round \
+      [llength [concat {*}[dict values $groups]]] [dict size $groups] $mean]
+    if {![dict size $groups]} {
+      break
+    }
+    dict for {net pins} $groups {
+      insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins $pins \
+        -buffer_name clock_port_delay_$step -net_name clock_port_delay_$step
+      incr step
+    }
+  }
+
+  # --------------------------------------------------------------------------
   # ring_clk against core_clk
   # --------------------------------------------------------------------------
 
@@ -234,7 +314,7 @@ proc finish_clock_trunk {} {
   }
   puts [format "ring_clk: registers at %.1f ps behind %d buffers, core_clk's at %.1f ps" $ring_mean $step $core_mean]
 
-  # Tile and ring delays keep their cells through the repairs
+  # Tile, port and ring delays keep their cells through the repairs
   foreach inst [$block getInsts] {
     if {[string match clock_* [$inst getName]]} {
       set_dont_touch [$inst getName]
