@@ -144,16 +144,14 @@ set_output_delay {*}$core_outside -min 0            [get_ports scan_out*]
 
 if {$mode ne "shift"} {
   # Scan ports carry data only while shifting, and the tester holds scan_in
-  # and ignores scan_out in the other modes. In sign-off's modes a chain
-  # that starts on a ring_clk flop keeps the crossing bound from scan_in,
-  # which a false path would override. The flow's mode keeps the whole false
-  # path: bounding those paths there left a 28 ps hold miss on that flop.
-  if {$mode eq "flow"} {
-    set_false_path -from [get_ports scan_in*]
-  } else {
-    set_false_path -from [get_ports scan_in*] -to [get_clocks core_clk]
-  }
+  # and ignores scan_out in the other modes. A chain that starts on a
+  # ring_clk flop is a crossing from scan_in and keeps a bound, which a false
+  # path would override. The functional crossing bound cannot serve there,
+  # since the input delay already counts the clock's latency (run 10: -551 ps
+  # across the hierarchy), so that path gets one ring_clk period.
+  set_false_path -from [get_ports scan_in*] -to [get_clocks core_clk]
   set_false_path -to   [get_ports scan_out*]
+  set_max_delay -ignore_clock_latency -from [get_ports scan_in*] -to [get_clocks ring_clk] $ring_period
 }
 
 # ----------------------------------------------------------------------------
