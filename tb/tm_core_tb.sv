@@ -356,6 +356,8 @@ module tm_core_tb;
   int          seed_end;
   bit          seed_held;
   int          seed_gap_pct;
+  bit          seed_pause;
+  bit          seed_pause_armed;
   bit          hit_run;
   int          hit_next;
   int          hit_end;
@@ -396,6 +398,8 @@ module tm_core_tb;
     seed_held     = 1'b0;
     hit_held      = 1'b0;
     seed_gap_pct  = 0;
+    seed_pause    = 1'b0;
+    seed_pause_armed = 1'b0;
     hit_gap_pct   = 0;
     ready_mode    = READY_ALWAYS;
     ready_stall_pct = 0;
@@ -533,6 +537,13 @@ module tm_core_tb;
         outstanding++;
       end
       seed_next++;
+
+      // An armed pause stops the stream inside an event
+      if (seed_pause_armed && seed_next < seed_end && !seed_last && !seed_empty &&
+          beat_event(seed_next) == seed_event) begin
+        seed_pause       = 1'b1;
+        seed_pause_armed = 1'b0;
+      end
     end
 
     if (hit_valid && hit_ready && hit_held) begin
@@ -594,7 +605,7 @@ module tm_core_tb;
 
   // ---------------------------------------------------------------- driving, after each edge
   function automatic bit seed_may_go();
-    if (!seed_run || seed_next >= seed_end) begin
+    if (!seed_run || seed_pause || seed_next >= seed_end) begin
       return 1'b0;
     end
     if (case_flags[FLAG_HITS_FIRST] && hit_closes <= seed_ordinal[seed_next]) begin
@@ -1084,6 +1095,47 @@ module tm_core_tb;
     void'(u_ring.send(frame(OP_WRITE, NODE_TOP, REG_WIN + 8'h25, RESET_WIN)));
     void'(u_ring.send(frame(OP_WRITE, 4'd4, REG_F1, RESET_F1)));
     u_ring.wait_idle(20000.0);
+    check_node_decode();
+    check_ring_capacity();
+  endtask
+
+  // A value written to each tile in turn, then one to the top at the same
+  // address, must each read back from its own node only
+  task automatic check_node_decode();
+    for (int node = 1; node <= 8; node++) begin
+      void'(u_ring.send(frame(OP_WRITE, 4'(node), REG_KQ, 16'h5A00 + 16'(node))));
+    end
+    void'(u_ring.send(frame(OP_WRITE, NODE_TOP, REG_KQ, 16'h0A5A)));
+    for (int node = 0; node <= 8; node++) begin
+      void'(u_ring.send(frame(OP_READ, 4'(node), REG_KQ, 16'h0000), 1'b1,
+                        (node == 0) ? 16'h0A5A : 16'h5A00 + 16'(node)));
+    end
+    void'(u_ring.send(frame(OP_WRITE, NODE_ALL, REG_KQ, config_value(4'd1, REG_KQ))));
+    void'(u_ring.send(frame(OP_WRITE, NODE_TOP, REG_KQ, config_value(NODE_TOP, REG_KQ))));
+    u_ring.wait_idle(20000.0);
+  endtask
+
+  // With ring_out held low from an empty ring, ring_in takes exactly what the
+  // input FIFO (8 bytes), the return FIFO (16) and the ring_out register hold.
+  // Every frame must come back in order once ring_out is read again.
+  localparam int RING_CAPACITY = 25;
+
+  task automatic check_ring_capacity();
+    int bytes_before;
+    int taken;
+    u_ring.out_hold = 1'b1;
+    bytes_before = u_ring.bytes_in;
+    for (int node = 1; node <= 8; node++) begin
+      void'(u_ring.send(frame(OP_READ, 4'(node), REG_F1, 16'h0000), 1'b1, config_value(4'(node), REG_F1)));
+    end
+    #(100.0 * RING_PERIOD_NS);
+    taken = u_ring.bytes_in - bytes_before;
+    if (taken != RING_CAPACITY || ring_in_ready) begin
+      fail($sformatf("ring_out held: ring_in took %0d bytes, ring_in_ready %0b, expected %0d and low",
+                     taken, ring_in_ready, RING_CAPACITY));
+    end
+    u_ring.out_hold = 1'b0;
+    u_ring.wait_idle(20000.0);
   endtask
 
   // Sustained full-window workload: steady-state tracks a million cycles
@@ -1272,6 +1324,93 @@ module tm_core_tb;
     finish_pass("event of 1,040 hits in one layer");
     u_ring.read_check(NODE_TOP, REG_STATUS, (expected_errors() > 0) ? 16'h0006 : 16'h0004,
                       "status register after more than 1,024 hits in a layer");
+    n_hits  += beats;
+    n_seeds += 1;
+    pairless_events(number + 4'd1);
+  endtask
+
+  // ==========================================================================
+  // Events made by the bench
+  // ==========================================================================
+
+  // Windows that hold no hit give found 0, chi2 4095 and nothing else. A
+  // hit at x = 0 in every layer gives the straight track through them, with
+  // chi2 0, q/p 0 and every rank 0.
+  function automatic logic [63:0] empty_result(input logic [15:0] tag, input logic [3:0] number,
+                                               input bit error);
+    return {number, 12'd0, 12'hFFF, 16'd0, error, 3'b000, tag};
+  endfunction
+
+  function automatic logic [63:0] straight_result(input logic [15:0] tag, input logic [3:0] number);
+    return {number, 12'd0, 12'd0, 16'd0, 4'b0001, tag};
+  endfunction
+
+  function automatic logic [31:0] hit_slot(input logic [1:0] layer, input logic [15:0] x);
+    return {1'b1, layer, 13'd0, x};
+  endfunction
+
+  function automatic void add_hit_beat(input logic [3:0] number, input bit last, input logic [127:0] data);
+    case_hits[n_hits] = {3'b000, last, number, data};
+    n_hits++;
+  endfunction
+
+  // A seed at the origin with the given tag, heading straight along z
+  function automatic void add_seed_beat(input logic [3:0] number, input bit last, input bit empty,
+                                        input logic [15:0] tag, input bit error, input bit found = 1'b0);
+    case_seeds[n_seeds]   = {2'b00, empty, last, number, tag, 80'h0};
+    seed_ordinal[n_seeds] = 0;
+    if (empty) begin
+      result_of_seed[n_seeds] = -1;
+    end else begin
+      case_expected[n_results] = found ? straight_result(tag, number) : empty_result(tag, number, error);
+      result_of_seed[n_seeds]  = n_results;
+      seed_of_result[n_results] = n_seeds;
+      result_by_tag[tag]       = n_results;
+      n_results++;
+    end
+    n_seeds++;
+  endfunction
+
+  // One hit a layer, each in a word with three empty slots. The seeds'
+  // windows around x = 0 hold the hits of three layers but miss that of the
+  // outer layer given, so no seed has a pair. An empty slot that reached a
+  // tile as a hit at x = 0 would give them one. With no far layer (-1) every
+  // seed finds the straight track.
+  function automatic void add_pairless_event(input logic [3:0] number, input int far_layer, input int seeds,
+                                             input logic [15:0] first_tag, input bit close = 1'b1);
+    for (int layer = 0; layer < 4; layer++) begin
+      add_hit_beat(number, layer == 3, {96'h0, hit_slot(2'(layer), (layer == far_layer) ? 16'd30000 : 16'd0)});
+    end
+    for (int i = 0; i < seeds; i++) begin
+      add_seed_beat(number, close && i == seeds - 1, 1'b0, first_tag + 16'(i), 1'b0, far_layer < 0);
+    end
+  endfunction
+
+  // Events without pairs: eight seeds each with no layer-0 hit and with no
+  // layer-3 hit in the windows. Then, with gaps in the seed stream, an event
+  // of one seed, one of seven whose last beat has no seed_last, and one whose
+  // seeds find the straight track. The seed queue holds eight entries, so the
+  // first beat of that event lands where the closing beat of the first one
+  // stood, and must still close the open event.
+  task automatic pairless_events(input logic [3:0] number);
+    int seed_begin;
+    int hit_begin;
+    seed_begin = n_seeds;
+    hit_begin  = n_hits;
+    add_pairless_event(number, 0, 8, 16'hE000);
+    add_pairless_event(number + 4'd1, 3, 8, 16'hE010);
+    start_range(16'h0000, seed_begin, n_seeds, hit_begin, n_hits);
+    finish_pass("events with no pair in any window");
+
+    seed_begin = n_seeds;
+    hit_begin  = n_hits;
+    add_pairless_event(number + 4'd2, 0, 1, 16'hE020);
+    add_pairless_event(number + 4'd3, 0, 7, 16'hE030, 1'b0);
+    add_pairless_event(number + 4'd4, -1, 4, 16'hE040);
+    add_pairless_event(number + 4'd5, 0, 2, 16'hE050);
+    seed_gap_pct = 75;
+    start_range(16'h0000, seed_begin, n_seeds, hit_begin, n_hits);
+    finish_pass("event closed by the next event's first seed");
   endtask
 
   // ==========================================================================
@@ -1650,8 +1789,108 @@ module tm_core_tb;
     u_ring.read_check(4'd6, REG_CHI2MAX, config_value(4'd6, REG_CHI2MAX), "tile 5 chi2max after the commit");
     u_ring.read_check(NODE_TOP, REG_ZL + 8'd1, config_value(NODE_TOP, REG_ZL + 8'd1), "top zl[1] after the commit");
     wait_total_results(results_total + 100);
-    commit_tables("second commit");
+    commit_in_open_event("second commit");
     stop_traffic_loop();
+    u_ring.wait_idle(20000.0);
+    commit_behind_seed();
+  endtask
+
+  // The seed stream stops inside an event, and the commit must stay at the
+  // top until the bench sends the beat that closes the event
+  localparam int OPEN_EVENT_CYCLES = 1500;
+
+  task automatic commit_in_open_event(input string what);
+    int id;
+    logic [31:0] word;
+    rewrite_tables();
+    u_ring.wait_idle(50000.0);
+    seed_pause_armed = 1'b1;
+    while (!seed_pause) begin
+      @(core_sample);
+    end
+    id = u_ring.send(frame(OP_COMMIT, NODE_TOP, 8'h00, 16'h0000));
+    core_cycles(OPEN_EVENT_CYCLES);
+    if (u_ring.returned.exists(id)) begin
+      fail($sformatf("%s: the commit came back while seed beat %0d, inside its event, was held back", what,
+                     seed_next));
+    end
+    seed_pause = 1'b0;
+    u_ring.wait_returned(id, 50000.0, word);
+    $display("%0.3f ns: %s: commit held %0d cycles inside a seed event, back on ring_out after it closed, %0d results so far",
+             $realtime, what, OPEN_EVENT_CYCLES, results_total);
+  endtask
+
+  // A seed that enters the idle core just ahead of a commit is still in the
+  // extrapolation when the commit reaches the top. It must be matched on the
+  // tables from before the commit, here with kq negated in the shadows, so the
+  // commit may only go once its result has left the tiles.
+  task automatic commit_behind_seed();
+    int  chosen;
+    int  first_seed;
+    int  first_hit;
+    int  end_hit;
+    int  ordinal;
+    int  id;
+    real edge_time;
+    logic [31:0] word;
+    logic [63:0] want;
+
+    // The closing beat of an event whose result is found with q/p other than 0
+    chosen = -1;
+    for (int i = 0; i < n_seeds && chosen < 0; i++) begin
+      want = (result_of_seed[i] >= 0) ? case_expected[result_of_seed[i]] : '0;
+      if (beat_last(i) && result_of_seed[i] >= 0 && want[16] && want[35:20] != 16'd0) begin
+        chosen = i;
+      end
+    end
+    if (chosen < 0) begin
+      fatal("commit behind a seed: the case has no closing seed with q/p other than 0");
+    end
+    first_seed = chosen;
+    while (first_seed > 0 && beat_event(first_seed - 1) == beat_event(chosen) &&
+           !beat_last(first_seed - 1) && !beat_empty(first_seed - 1)) begin
+      first_seed--;
+    end
+    first_hit = -1;
+    end_hit   = -1;
+    ordinal   = 0;
+    for (int i = 0; i < n_hits; i++) begin
+      if (i > 0 && case_hits[i][131:128] != case_hits[i - 1][131:128] && !case_hits[i - 1][132]) begin
+        ordinal++;
+      end
+      if (ordinal == seed_ordinal[chosen]) begin
+        if (first_hit < 0) first_hit = i;
+        end_hit = i + 1;
+      end
+      if (case_hits[i][132]) begin
+        ordinal++;
+      end
+    end
+
+    // The event up to the chosen seed, to an idle core
+    u_ring.in_gap_pct    = 0;
+    u_ring.out_stall_pct = 0;
+    ready_mode           = READY_ALWAYS;
+    void'(u_ring.send(frame(OP_WRITE, NODE_ALL, REG_KQ, 16'(-config_value(4'd1, REG_KQ)))));
+    u_ring.wait_idle(20000.0);
+    start_range(16'h0000, first_seed, chosen, first_hit, end_hit);
+    finish_pass("event ahead of the commit");
+
+    // The commit's first byte is taken at the next ring edge, and the seed
+    // about two core cycles before it
+    seed_pause = 1'b1;
+    start_range(16'h0000, chosen, chosen + 1, end_hit, end_hit);
+    @(posedge ring_clk);
+    edge_time = $realtime;
+    id = u_ring.send(frame(OP_COMMIT, NODE_TOP, 8'h00, 16'h0000));
+    wait_until(edge_time + RING_PERIOD_NS - 2.2);
+    seed_pause = 1'b0;
+    finish_pass("seed just ahead of a commit");
+    u_ring.wait_returned(id, 50000.0, word);
+
+    // Tables as configured again
+    void'(u_ring.send(frame(OP_WRITE, NODE_ALL, REG_KQ, config_value(4'd1, REG_KQ))));
+    void'(u_ring.send(frame(OP_COMMIT, NODE_TOP, 8'h00, 16'h0000)));
     u_ring.wait_idle(20000.0);
   endtask
 
@@ -1785,20 +2024,24 @@ module tm_core_tb;
     end
   endfunction
 
-  task automatic bist_in_stream(input string what);
-    logic [15:0] status;
-    int seeds_before;
-    int hits_before;
-    logic        bit_out;
-
-    // Select-DR, Capture-DR, Shift-DR, a 1 into Exit1-DR, then Update-DR,
-    // which requests the run at the next falling edge
+  // Select-DR, Capture-DR, Shift-DR, a 1 into Exit1-DR, then Update-DR,
+  // which requests the run at the next falling edge
+  task automatic request_bist();
+    logic bit_out;
     u_tap.step(1'b1, 1'b0, bit_out);
     u_tap.step(1'b0, 1'b0, bit_out);
     u_tap.step(1'b0, 1'b0, bit_out);
     u_tap.step(1'b1, 1'b1, bit_out);
     u_tap.step(1'b1, 1'b0, bit_out);
     u_tap.step(1'b0, 1'b0, bit_out);
+  endtask
+
+  task automatic bist_in_stream(input string what);
+    logic [15:0] status;
+    int seeds_before;
+    int hits_before;
+
+    request_bist();
     bist_newest = (event_ahead(seed_event_taken, hit_event_taken) inside {[1:7]}) ? hit_event_taken
                                                                                    : seed_event_taken;
     seeds_before = seeds_taken;
@@ -1826,7 +2069,9 @@ module tm_core_tb;
     load_case("workload");
     configure();
     ready_mode      = READY_RANDOM;
-    ready_stall_pct = 25;
+    // At 40 % the result port takes about as many results as the tiles give,
+    // so a tile's next result often meets the take of the one before it
+    ready_stall_pct = 40;
     bist_window     = 1'b0;
     u_tap.load_ir(IR_BIST_CTRL);
     start_pass(16'h0000);
@@ -1838,6 +2083,42 @@ module tm_core_tb;
     wait_results(5);
     bist_in_stream("BIST early in the second pass");
     finish_pass("workload around a second BIST run");
+    stop_in_open_events();
+  endtask
+
+  // A seed beat of a new event also closes the open one. After a BIST
+  // request it is the last beat that the seed port takes before the run. One
+  // trial for each event number, with no hits, each ended by a core reset.
+  task automatic stop_in_open_events();
+    int         seed_begin;
+    int         taken;
+    logic [3:0] open_event;
+    for (int number = 0; number < 16; number++) begin
+      open_event = 4'(number - ((number == 0) ? 2 : 1));
+      seed_begin = n_seeds;
+      add_seed_beat(open_event, 1'b0, 1'b0, 16'hD000 + 16'(8 * number), 1'b0);
+      add_seed_beat(open_event, 1'b0, 1'b0, 16'hD001 + 16'(8 * number), 1'b0);
+      add_seed_beat(4'(number), 1'b0, 1'b0, 16'hD002 + 16'(8 * number), 1'b0);
+      add_seed_beat(4'(number), 1'b0, 1'b0, 16'hD003 + 16'(8 * number), 1'b0);
+      add_seed_beat(4'(number), 1'b1, 1'b0, 16'hD004 + 16'(8 * number), 1'b0);
+      start_range(16'h0000, seed_begin, seed_begin + 2, n_hits, n_hits);
+      while (seed_next != seed_end) begin
+        @(core_sample);
+      end
+      request_bist();
+      core_cycles(60);
+      start_range(16'h0000, seed_begin + 2, seed_begin + 5, n_hits, n_hits);
+      core_cycles(40);
+      taken = seed_next - (seed_begin + 2);
+      if (taken != 1) begin
+        fail($sformatf("BIST requested in open seed event %0d: %0d beats of event %0d taken, expected 1",
+                       open_event, taken, number));
+      end
+      abandon_pass();
+      @(core_sample);
+      #0.29;
+      pulse_core_reset($sformatf("core_rst_n after a BIST stop at event %0d", open_event));
+    end
   endtask
 
   // ==========================================================================

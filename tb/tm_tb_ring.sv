@@ -48,6 +48,8 @@ module tm_tb_ring
   int          partial_frames;
   int          in_gap_pct;
   int          out_stall_pct;
+  bit          out_hold;
+  int          bytes_in;
 
   logic [31:0] assembly;
   int          assembled;
@@ -70,6 +72,8 @@ module tm_tb_ring
     partial_frames = 0;
     in_gap_pct     = 0;
     out_stall_pct  = 0;
+    out_hold       = 1'b0;
+    bytes_in       = 0;
     assembly       = '0;
     assembled      = 0;
     reset_seen     = 1'b0;
@@ -257,13 +261,14 @@ module tm_tb_ring
         ring_in_first = 1'($urandom);
         ring_in_data  = 8'($urandom);
       end
-      ring_out_ready = $urandom_range(99) >= out_stall_pct;
+      ring_out_ready = !out_hold && $urandom_range(99) >= out_stall_pct;
 
       #(RING_PERIOD_NS - 1.1);
       if (ring_in_valid && ring_in_ready && held_valid) begin
         if (send_queue[0].first) begin
           started_id = send_queue[0].id;
         end
+        bytes_in++;
         void'(send_queue.pop_front());
         held_valid = 1'b0;
       end
