@@ -279,8 +279,10 @@ proc finish_clock_trunk {} {
     if {![dict size $groups]} {
       break
     }
+    # A leaf buffer's drive, so that the clock pins keep their slew
     dict for {net pins} $groups {
-      insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins $pins \
+      set cell [expr {[llength $pins] > 24 ? "BUFx16f_ASAP7_75t_R" : "BUFx6f_ASAP7_75t_R"}]
+      insert_buffer -buffer_cell $cell -load_pins $pins \
         -buffer_name clock_port_delay_$step -net_name clock_port_delay_$step
       incr step
     }
