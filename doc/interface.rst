@@ -225,7 +225,10 @@ Bytes enter on ``ring_in``, cross into core_clk through the input FIFO, pass the
 top node and tiles 0 to 7 in turn, and return through the return FIFO to
 ``ring_out``. Inside the core the chain has no backpressure, because the input
 FIFO is popped only while the return FIFO has room for every byte in the chain.
-``ring_out`` therefore stalls the input when it is not read.
+``ring_out`` therefore stalls the input when it is not read. The input FIFO
+holds 8 bytes and the return FIFO 16, so with ``ring_out`` not read an empty
+ring takes 25 bytes on ``ring_in``, the last into the ``ring_out`` register,
+before ``ring_in_ready`` drops.
 
 Every frame leaves on ``ring_out`` after it has passed every node. Writes and
 commits leave as they came. A read leaves as operation 11 with the addressed
