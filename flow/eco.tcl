@@ -53,7 +53,7 @@ foreach inst [$block getInsts] {
 }
 
 if {[worst_slack -max] < 0} {
-  repair_timing -setup -sequence vt_swap -match_cell_footprint -skip_cell_moves -skip_last_gasp
+  repair_timing -setup -sequence vt_swap -match_cell_footprint -skip_last_gasp
 }
 
 set swapped 0
