@@ -138,7 +138,7 @@ reason = "a ring FIFO word is written before the Gray pointer that exposes it an
 
 [[inserted]]
 hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*", "u_tile_*/scan_in*"]
+ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the flow swaps in scan flops and stitches the chains after placement; the RTL only declares the ports"
 
