@@ -330,7 +330,7 @@ signoff: layout handoff
 
 # Cell models come from the slow Liberty files; the clock gate and the SRAM
 # have models of their own. The top runs with the tile's placed netlist.
-SCAN_MODELS = tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeram_256x128.sv
+SCAN_MODELS = tb/tm_tb_pkg.sv tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeram_256x128.sv
 SCAN_FLUSH  = env THREADS=$(THREADS) python3 scripts/scan_flush.py
 
 scan-sim: $(TILE)/scan/flush.log $(CORE)/scan/flush.log

@@ -223,7 +223,7 @@ if {$mode eq "shift"} {
     set d_pins {}
     foreach pin [all_registers -clock $capture -edge_triggered -data_pins] {
       if {[get_property $pin lib_pin_name] eq "D" &&
-          [string match SDF* [get_property [get_property $pin instance] ref_name]]} {
+          [string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} {
         lappend d_pins $pin
       }
     }
