@@ -173,7 +173,9 @@ passing run yet.
      - serious
      - Counts are 11 bits. A start of 1,024 is returned as 1,023, which loads only
        words whose hits lie below the window, so the result is unchanged.
-     - unit test of the loader and index only; no bench case yet (open)
+     - ``test=events`` (an event of 1,040 hits in one layer: the count stops
+       at 1,024 and only the overflow status is judged, as the event has no
+       seeds); a load at a start of 1,024 is not run (open)
    * - D3
      - Event k+1 loads while event k is matched, so the rate condition is on the
        beats of k+1 against the seeds of k. Events of rising size stall the

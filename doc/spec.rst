@@ -575,3 +575,13 @@ SCAN_MODE holds test mode while it is the current instruction, so there is no
 test-mode port. There is no boundary register at this level. The instructions
 and data registers are given in the *Track matcher core interface* document,
 section 8.
+
+15 RTL freeze
+=============
+
+The RTL was frozen at commit e7f1e9f. The last changes before the freeze came
+from the routed layouts of run 09: a stage of pair sums in the extrapolation,
+a copy of the sector-table buffer select for each layer, a clock gate on each
+SRAM's chip enable, and the bank's read-write check judged only after a
+reset. From the freeze on, an RTL change needs a reason from a report, a
+review finding or a failing test, given in its commit.

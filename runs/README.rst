@@ -32,6 +32,11 @@ Run    Level     Stage        WNS (ps)  TNS (ns)  Hold      Overflow  DRC    Are
 08     tm_core   tile trunk   -94.0     -7.04     +1.8      -         -      -           08-top-clock
 08     tm_core   clock tree   -67.4     -3.59     +2.2      -         -      -           08-top-clock
 09     tm_core   route        -78.5     -10.43    -0.3      0         0      158,820     09-first-full-pass
+10     tm_tile   route, ECO   +2.3      0         +2.7      0         0      10,655      10-second-full-pass
+10     tm_tile   sign-off     +3.3      0         +3.9      -         0      10,596      10-second-full-pass
+10     tm_core   route a      -39.4     -0.92     -1.2      0         0      169,512     10-second-full-pass
+10     tm_core   route b      -49.3     -2.00     -4.4      0         0      169,354     10-second-full-pass
+10     tm_core   route c      -61.9     -5.88     -0.2      0         0      169,669     10-second-full-pass
 =====  ========  ===========  ========  ========  ========  ========  =====  ==========  ===================
 
 Area is the synthesized cell area, or the placed design area with the SRAMs and
