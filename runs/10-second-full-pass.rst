@@ -134,8 +134,40 @@ from a separate checkout of a commit.
 5 Sign-off of the top
 =====================
 
-The top's whole run (``signoff run signoff/tm_core.toml -j 3 --record``) was
-started on commit e1118f0; its results are not in this record yet.
+The top's whole run (``signoff run signoff/tm_core.toml -j 3 --record``) ran
+on commit e1118f0, after a first start on an earlier commit was stopped: its
+shift-mode constraints used a pin property that sign-off's timer lacks.
+The static drop now passes on both rails, against 8.32 % in run 09.
+
+.. code-block:: text
+
+   FAIL  ir     2 of 3 items passed
+                fail pending/*: nothing fails under the pending row tm_core:ir: remove the row
+                note: static, with ideal supplies: VDD at the 216 points of power.sources; ...
+   VDD  Total power 1.08e-01 W, worst drop 6.69 mV, 0.96 %
+   VSS  worst drop 7.84 mV, 1.12 %
+   OPEN slack   71 of 84 items passed
+                fail setup/func/SS: -0.076018 ns, seed_event[1] to u_seed_intake.ready_q;
+                     298 of 49644 endpoints miss, by 3.029 ns in all
+                fail output_setup/func/SS: -0.002782 ns, ready_q to seed_ready
+                fail hold/func/SS: -0.006026 ns, u_xbar.word_data[1023] to
+                     g_column[3].desc_q[208]/SI; 4 endpoints
+                fail min_period/func/SS: -0.000754 ns, u_tile_0/core_clk; 8 of 8
+   FAIL  equiv  48 of 5352 macro inputs differ: u_tile_7/scan_in[0], ...
+   OPEN  rtl    845 of 22641 registers' next states are undecided: u_extrap.off7[0], ...
+
+Bench (17 of 17), coverage, crossings (12 of 12), grid, gatesim (24 of 24),
+macros, power, parasitics, electrical and corners passed. The same setup and
+hold misses stand in capture and bist, and the hold miss in shift. The sum of
+both levels' drop is 1.29 % on VDD and 1.45 % on VSS, against 2.4 %. The
+equivalence check compares the tiles' scan inputs, which chain stitching
+rewires and which [[inserted]] cannot list, as they are pins of a block; the
+project's own equivalence step passes on the placed netlist with scan_en at
+0, and stands in (a tool row in ``signoff/pending``). The ir row was removed
+after the run. LVS passed (metal and vias traced to the cells' and blocks'
+pins). The checks mutants, routing, drc, clocks, sdc, constrained,
+exceptions, goals and record had not reported after 3 hours 15 minutes, when
+the run was stopped for the end of the working session (see the README).
 
 6 The project's own checks
 ==========================

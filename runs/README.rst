@@ -37,6 +37,7 @@ Run    Level     Stage        WNS (ps)  TNS (ns)  Hold      Overflow  DRC    Are
 10     tm_core   route a      -39.4     -0.92     -1.2      0         0      169,512     10-second-full-pass
 10     tm_core   route b      -49.3     -2.00     -4.4      0         0      169,354     10-second-full-pass
 10     tm_core   route c      -61.9     -5.88     -0.2      0         0      169,669     10-second-full-pass
+10     tm_core   sign-off     -76.0     -3.03     -6.0      -         -      -           10-second-full-pass
 =====  ========  ===========  ========  ========  ========  ========  =====  ==========  ===================
 
 Area is the synthesized cell area, or the placed design area with the SRAMs and
