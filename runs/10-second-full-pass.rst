@@ -165,9 +165,10 @@ rewires and which [[inserted]] cannot list, as they are pins of a block; the
 project's own equivalence step passes on the placed netlist with scan_en at
 0, and stands in (a tool row in ``signoff/pending``). The ir row was removed
 after the run. LVS passed (metal and vias traced to the cells' and blocks'
-pins). The checks mutants, routing, drc, clocks, sdc, constrained,
-exceptions, goals and record had not reported after 3 hours 15 minutes, when
-the run was stopped for the end of the working session (see the README).
+pins), and every drawn mutant was caught. The checks routing, drc, clocks,
+sdc, constrained, exceptions, goals and record had not reported after 3 hours
+10 minutes, when the run was stopped at the end of the working session, so
+the top has no row in ``runs/signoff.csv``.
 
 6 The project's own checks
 ==========================
