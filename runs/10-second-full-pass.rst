@@ -31,19 +31,19 @@ sign-off figures: on the same layout they read 6.25 % where sign-off read
 16 um pads (four points on the strap), counts the tiles at 11.8 mW and the
 SRAMs gated at their enable's activity of 0.115.
 
-=================================================  ======  =========
-Grid                                               Rail    Drop
-=================================================  ======  =========
-Run 09's grid, one point a bump, SRAMs ungated     VDD     6.52 %
-Run 09's grid                                      VDD     3.58 %
-same, M8 and M9 without resistance                 VDD     1.55 %
-same, M5 and above without resistance              VDD     1.24 %
-M8 and M9 pairs every 12.5 and 25 um, 2 um wide    VDD     2.49 %
-M5 every 5.4 um, M7 0.8 um every 5.4 um, M8 10 um  VDD     2.10 %
-M5 every 2.16 um, M7 0.8 um every 5.4 um, M8 10 um VDD     1.06 %
-same                                               VSS     1.28 %
-M5 every 2.16 um, M7 0.544 um every 5.4 um, M8 10  VDD     1.13 %
-=================================================  ======  =========
+====================================================  ======  =========
+                                                      Grid    Rail Drop
+====================================================  ======  =========
+Run 09's grid, one point a bump, SRAMs ungated        VDD     6.52 %
+Run 09's grid                                         VDD     3.58 %
+same, M8 and M9 without resistance                    VDD     1.55 %
+same, M5 and above without resistance                 VDD     1.24 %
+M8 and M9 pairs every 12.5 and 25 um, 2 um wide       VDD     2.49 %
+M5 every 5.4 um, M7 0.8 um every 5.4 um, M8 10 um     VDD     2.10 %
+M5 every 2.16 um, M7 0.8 um every 5.4 um, M8 10 um    VDD     1.06 %
+same                                                  VSS     1.28 %
+M5 every 2.16 um, M7 0.544 um every 5.4 um, M8 10     VDD     1.13 %
+====================================================  ======  =========
 
 The SRAMs' M4 supply pins and the rails in the channels between them are fed
 by the M5 straps, whose pitch decided most of it. More M9 straps changed
