@@ -32,7 +32,7 @@ sign-off figures: on the same layout they read 6.25 % where sign-off read
 SRAMs gated at their enable's activity of 0.115.
 
 ====================================================  ======  =========
-                                                      Grid    Rail Drop
+Grid                                                  Rail    Drop
 ====================================================  ======  =========
 Run 09's grid, one point a bump, SRAMs ungated        VDD     6.52 %
 Run 09's grid                                         VDD     3.58 %
