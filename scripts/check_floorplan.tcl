@@ -6,10 +6,13 @@
 # Targets
 # ----------------------------------------------------------------------------
 
-# Utilization is held within 3 points on the placed layout, since repair
-# and the clock tree add cells after the outline is sized.
+# The tile's 68 % utilization target is for the routed layout, which the
+# targets check judges. The floorplan sizes the outline for the scan
+# netlist to fill 62 % before the tree, repairs and hold buffers (run 10:
+# 64.0 % placed, 68.1 % routed), and the placed layout is held within 3
+# points of that.
 set targets {
-  tm_tile {utilization 68.0 aspect 1.2 top_layer M6 chains 6}
+  tm_tile {utilization 62.0 aspect 1.2 top_layer M6 chains 6}
   tm_core {aspect 0.75 top_layer M7 chains 48}
 }
 set utilization_points 3.0
