@@ -216,8 +216,10 @@ if {$mode ne "shift"} {
 # functional path into a scan flop's D pin is never captured. Timed as it
 # stands, its hold against the other clock's tree took some 300 ps of hold
 # buffers on the ring FIFO's read path, which then missed setup in the
-# functional modes by 77 ps (run 09). The chains' own crossings go through SI
-# and the lockup latches, and stay timed.
+# functional modes by 77 ps (run 09). Such a path keeps the functional
+# crossing bound without hold, as in the other modes, since a false path
+# would leave the crossing unbounded. The chains' own crossings go through
+# SI and the lockup latches, and stay timed.
 if {$mode eq "shift"} {
   foreach {launch capture} {ring_clk core_clk core_clk ring_clk} {
     set d_pins {}
@@ -228,7 +230,8 @@ if {$mode eq "shift"} {
       }
     }
     if {[llength $d_pins]} {
-      set_false_path -from [get_clocks $launch] -to $d_pins
+      set_max_delay -ignore_clock_latency -from [get_clocks $launch] -to $d_pins $crossing_bound
+      set_false_path -hold -from [get_clocks $launch] -to $d_pins
     }
   }
 }
