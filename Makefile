@@ -237,9 +237,12 @@ gds-core: $(CORE)/final/tm_core.gds
 # The top misses setup by about 10 % of the period after its tree (run 08).
 # It is routed with that miss, so that sign-off sees every other problem;
 # the route stage still stops on a miss of more than a quarter period.
+# Hold is repaired to 12 ps: with 5, the routed top read -0.2 ps in the flow
+# and -6.0 ps in sign-off at the slow corner (run 10, shift paths into the
+# tile columns' gated descriptor registers).
 CORE_LAYOUT = $(call pnr_corners_env,tm_core,$(TILE)/views/tm_tile_SS.lib $(SRAM_LIB), \
     $(TILE)/views/tm_tile_FF.lib $(SRAM_LIB),$(TILE)/views/tm_tile.lef $(SRAM_LEF)) SDC_FILE=$(CORE_SDC) \
-  ROUTING_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 CLOCK_SKEW=35 HOLD_MARGIN=5 LAYOUT_HOOKS=tools/layout_hooks.tcl \
+  ROUTING_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 CLOCK_SKEW=35 HOLD_MARGIN=12 LAYOUT_HOOKS=tools/layout_hooks.tcl \
   CLOCK_TRUNK=flow/core_clock.tcl SETUP_GUARD=0.25 \
   GLOBAL_ROUTE_ADJUSTMENTS="M2 0.25 M3 0.2 M4 0.1 M5 0.1 M6 0.1 M7 0.1"
 
