@@ -77,17 +77,17 @@ module tm_seed_intake
   logic               started_next;
   logic               open_next;
   logic [EVENT_W-1:0] event_next;
-  logic [EVENT_W-1:0] distance;
   logic [EVENT_W-1:0] held_distance;
-  logic [15:0]        stop_at;
-  logic [15:0]        stop_past;
-  logic               port_stop;
   logic               held_stop;
   logic               stop_next;
 
-  // The stop point is worked out for every event number from stop_event
-  // alone, and the beat at the port only reads those tables, so the late
-  // port inputs pass a lookup and one multiplexer on their way to ready_q.
+  // The stop point is judged on the stream state alone, which holds the last
+  // accepted beat. While a stop is requested, ready drops for one cycle
+  // after every accepted beat, so that the state has taken the beat before
+  // the next one can come: the port then never takes a beat past the stop
+  // point that the old per-beat lookup would have refused, and only
+  // seed_valid reaches ready_q from the port (run 10: seed_event through the
+  // lookup to ready_q missed setup by 76 ps at the slow corner).
   always_comb begin
     started_next = started_q;
     open_next    = open_q;
@@ -97,15 +97,9 @@ module tm_seed_intake
       open_next    = ~(seed_last | seed_empty);
       event_next   = seed_event;
     end
-    for (int e = 0; e < 16; e++) begin
-      distance     = EVENT_W'(e) - stop_event;
-      stop_at[e]   = distance == '0;
-      stop_past[e] = (distance != '0) & (distance <= 4'd8);
-    end
     held_distance = event_q - stop_event;
-    port_stop     = stop_at[seed_event] ? (seed_last | seed_empty) : stop_past[seed_event];
     held_stop     = started_q & ((held_distance == '0) ? ~open_q : (held_distance <= 4'd8));
-    stop_next     = stop_after_event & (accept ? port_stop : held_stop);
+    stop_next     = stop_after_event & held_stop;
   end
 
   always_ff @(posedge clk) begin
@@ -169,7 +163,8 @@ module tm_seed_intake
       write_ptr_q <= write_ptr_q + 2'(beat_valid_q);
       read_ptr_q  <= read_ptr_q + 2'(take);
       fill_q      <= fill_next;
-      ready_q     <= (fill_next + 3'(accept) < 3'(DEPTH)) & ~stop_next & ~block;
+      ready_q     <= (fill_next + 3'(accept) < 3'(DEPTH)) & ~stop_next & ~block &
+                     ~(stop_after_event & accept);
     end
   end
 
