@@ -561,6 +561,9 @@ SRAM (earliest cycle, then lowest number) and its address are kept.
 
 A BIST request first quiesces the core. Both input streams complete the newest
 event that either has started, and the tiles drain and their results leave.
+While the request waits for that point, the seed port drops ``seed_ready`` for
+one cycle after each beat that it takes, and judges the stop point on the beat
+it holds.
 Only then does the BIST take the SRAMs. When it is done, the event state, the
 sector index and the dispatch state are cleared before the ports are ready
 again, so traffic restarts with a new event. The BIST is started and read
@@ -585,3 +588,11 @@ a copy of the sector-table buffer select for each layer, a clock gate on each
 SRAM's chip enable, and the bank's read-write check judged only after a
 reset. From the freeze on, an RTL change needs a reason from a report, a
 review finding or a failing test, given in its commit.
+
+Changes after the freeze:
+
+- Commit f281e98, tm_seed_intake: the seed port's stop point is judged on the
+  held stream state, with ``seed_ready`` low for a cycle after each beat taken
+  while a BIST request waits (section 14.2). Reason: the top's sign-off of run
+  10 missed setup by 76.0 ps at the slow corner from ``seed_event`` through the
+  per-event stop lookup into the port's ready register.
