@@ -24,66 +24,104 @@ module tm_merge
   localparam int OUT_DEPTH = 4;
 
   // --------------------------------------------------------------------------
-  // Input buffers in the spine, two entries a tile
+  // Link registers and input buffers in the spine, three entries a tile
   // --------------------------------------------------------------------------
 
-  // Two entries let the ready toward the tile come from a register at full
-  // rate across the long wire.
-  logic [RESULT_W-1:0]   slot0_q [TILES];
-  logic [TILES-1:0][1:0] count_q;
-  logic [TILES-1:0]      accept;
-  logic [TILES-1:0]      take;
-  logic [TILES-1:0][1:0] count_next;
+  // Each tile's result crosses the die into a link register that takes the
+  // port's wires and no logic: the far tiles lie some 650 um from the merge
+  // (run 11: tile 0's result_valid into the slot logic missed setup by
+  // 21 ps at the slow corner). The ready toward the tile comes from a
+  // register and counts a beat in the link whenever ready was high, so three
+  // entries keep one result a cycle from each tile.
+  logic [RESULT_W-1:0]          slot0_q [TILES];
+  logic [TILES-1:0]             link_valid_q;
+  logic [TILES-1:0][RESULT_W-1:0] link_data_q;
+  logic [TILES-1:0][1:0]        count_q;
+  logic [TILES-1:0]             accept;
+  logic [TILES-1:0]             take;
+  logic [TILES-1:0][1:0]        count_next;
 
   always_comb begin
     for (int t = 0; t < TILES; t++) begin
-      accept[t]     = tile_valid[t] & tile_ready[t];
+      accept[t]     = link_valid_q[t];
       count_next[t] = count_q[t] + 2'(accept[t]) - 2'(take[t]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      count_q    <= '0;
-      tile_ready <= '0;
+      link_valid_q <= '0;
+      count_q      <= '0;
+      tile_ready   <= '0;
     end else begin
       for (int t = 0; t < TILES; t++) begin
-        count_q[t]    <= count_next[t];
-        tile_ready[t] <= count_next[t] != 2'd2;
+        link_valid_q[t] <= tile_valid[t] & tile_ready[t];
+        count_q[t]      <= count_next[t];
+        tile_ready[t]   <= (3'(count_next[t]) + 3'(tile_ready[t])) <= 3'd2;
       end
     end
   end
 
-  // Slot 0 is the older entry
+  // The link register runs on the free clock, since an enable from the far
+  // tile would have the same wire to cross; a tile holds its data while it
+  // waits, so the register toggles only when a result moves.
+  always_ff @(posedge clk) begin
+    link_data_q <= tile_data;
+  end
+
+  // Entry 0 is the oldest, and the entries shift toward it on a take
   for (genvar t = 0; t < TILES; t++) begin : g_slot
-    logic                slot0_clk;
-    logic                slot1_clk;
-    logic [RESULT_W-1:0] head_q;
-    logic [RESULT_W-1:0] behind_q;
+    logic                entry0_clk;
+    logic                entry1_clk;
+    logic                entry2_clk;
+    logic [RESULT_W-1:0] entry0_q;
+    logic [RESULT_W-1:0] entry1_q;
+    logic [RESULT_W-1:0] entry2_q;
+    logic                load0;
+    logic                load1;
+    logic                load2;
+    logic [1:0]          fill;
 
-    tm_clock_gate u_slot0_gate (
+    // The count after a take, which is where an accepted result goes
+    assign fill  = count_q[t] - 2'(take[t]);
+    assign load0 = (take[t] & (count_q[t] >= 2'd2)) | (accept[t] & (fill == 2'd0));
+    assign load1 = (take[t] & (count_q[t] == 2'd3)) | (accept[t] & (fill == 2'd1));
+    assign load2 = accept[t] & (fill == 2'd2);
+
+    tm_clock_gate u_entry0_gate (
       .clk         (clk),
-      .enable      ((take[t] & (count_q[t] == 2'd2)) | (accept[t] & (count_q[t] == 2'd0 | take[t]))),
+      .enable      (load0),
       .test_enable (scan_en),
-      .gated_clk   (slot0_clk)
+      .gated_clk   (entry0_clk)
     );
 
-    tm_clock_gate u_slot1_gate (
+    tm_clock_gate u_entry1_gate (
       .clk         (clk),
-      .enable      (accept[t]),
+      .enable      (load1),
       .test_enable (scan_en),
-      .gated_clk   (slot1_clk)
+      .gated_clk   (entry1_clk)
     );
 
-    always_ff @(posedge slot0_clk) begin
-      head_q <= (count_q[t] == 2'd2) ? behind_q : tile_data[t];
+    tm_clock_gate u_entry2_gate (
+      .clk         (clk),
+      .enable      (load2),
+      .test_enable (scan_en),
+      .gated_clk   (entry2_clk)
+    );
+
+    always_ff @(posedge entry0_clk) begin
+      entry0_q <= (take[t] & (count_q[t] >= 2'd2)) ? entry1_q : link_data_q[t];
     end
 
-    always_ff @(posedge slot1_clk) begin
-      behind_q <= tile_data[t];
+    always_ff @(posedge entry1_clk) begin
+      entry1_q <= (take[t] & (count_q[t] == 2'd3)) ? entry2_q : link_data_q[t];
     end
 
-    assign slot0_q[t] = head_q;
+    always_ff @(posedge entry2_clk) begin
+      entry2_q <= link_data_q[t];
+    end
+
+    assign slot0_q[t] = entry0_q;
   end
 
   // --------------------------------------------------------------------------
