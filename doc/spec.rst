@@ -596,3 +596,8 @@ Changes after the freeze:
   while a BIST request waits (section 14.2). Reason: the top's sign-off of run
   10 missed setup by 76.0 ps at the slow corner from ``seed_event`` through the
   per-event stop lookup into the port's ready register.
+- Commit 31956bc, tm_merge: each tile's result lands in a link register at
+  the merge before the slot logic, and each tile's buffer holds three
+  results instead of two. Reason: the top routed from the commit above (run
+  11) missed setup by 21.1 ps at the slow corner from tile 0's
+  ``result_valid`` into the merge's slot logic, 650 um away.
