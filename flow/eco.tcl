@@ -19,6 +19,10 @@ add_shift_mode
 set design $::env(DESIGN_NAME)
 set out    $::env(OUT_DIR)
 set block  [ord::get_db_block]
+set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
+foreach {layer adjustment} $::env(GLOBAL_ROUTE_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
 proc report_stage {title} {
   puts "---- $title"
@@ -52,8 +56,13 @@ foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 
+# A swap can take the detailed wires off the nets of the cell it changes, so
+# the swaps run inside an incremental global route, and such nets are wired
+# again by the detailed router below.
 if {[worst_slack -max] < 0} {
+  global_route -start_incremental
   repair_timing -setup -sequence vt_swap -match_cell_footprint -skip_last_gasp
+  global_route -end_incremental
 }
 
 set swapped 0
@@ -74,6 +83,25 @@ if {[llength [$block getInsts]] != $cells_before} {
   error "the ECO removed cells"
 }
 puts "threshold swaps: $swapped"
+
+set unwired {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+    lappend unwired [$net getName]
+  }
+}
+puts "nets without wires after the swaps: [llength $unwired] [lrange $unwired 0 9]"
+if {[llength $unwired] > 0} {
+  detailed_route -output_drc $out/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+  set violations [detailed_route_num_drvs]
+  puts "detailed route after the swaps: $violations violations"
+  if {$violations > 0} {
+    error "the ECO's detailed route left $violations violations"
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Final database, netlist and checks
