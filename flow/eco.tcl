@@ -20,9 +20,6 @@ set design $::env(DESIGN_NAME)
 set out    $::env(OUT_DIR)
 set block  [ord::get_db_block]
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
-foreach {layer adjustment} $::env(GLOBAL_ROUTE_ADJUSTMENTS) {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
 
 proc report_stage {title} {
   puts "---- $title"
@@ -56,13 +53,13 @@ foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 
-# A swap can take the detailed wires off the nets of the cell it changes, so
-# the swaps run inside an incremental global route, and such nets are wired
-# again by the detailed router below.
+# A swap can take the detailed wires off the nets of the cell it changes.
+# Such nets keep their global routes, which the same pins still fit, and are
+# wired again by the detailed router below. (Run inside an incremental
+# global route, the swaps took the wires off every net that they touched,
+# seven in the tile where none had lost them before.)
 if {[worst_slack -max] < 0} {
-  global_route -start_incremental
   repair_timing -setup -sequence vt_swap -match_cell_footprint -skip_last_gasp
-  global_route -end_incremental
 }
 
 set swapped 0
