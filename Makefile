@@ -215,8 +215,12 @@ $(CORE)/floorplan/3_grid.odb: $(CORE)/floorplan/3_grid.inputs
 	$(CORE_PNR) IN_DB=$(@D)/2_floorplan.odb $(PNR) $(PNR_LOG) $(@D)/3_grid.log flow/core_grid.tcl
 
 # The top's chain segments make up the lengths of the tile's chains
+# Every timing-driven stage of the top reads the tile's timing views, so
+# each stamps them: a tile view that changes reruns the stages that read it.
+TILE_TIMING = $(TILE)/views/tm_tile_SS.lib $(TILE)/views/tm_tile_FF.lib
+
 $(CORE)/place/inputs: $(CORE)/floorplan/3_grid.odb flow/place.tcl flow/scan_stitch.tcl $(TILE)/place/tm_tile.scandef \
-  $(CORE_SDC) FORCE
+  $(TILE)/views/tm_tile_SS.lib $(CORE_SDC) FORCE
 	$(call stamp,$(filter-out FORCE,$^) $(FLOW_COMMON),$(CORE_PNR) $(PNR))
 
 $(CORE)/place/tm_core.def $(CORE)/place/tm_core.scandef &: $(CORE)/place/inputs
@@ -246,21 +250,21 @@ CORE_LAYOUT = $(call pnr_corners_env,tm_core,$(TILE)/views/tm_tile_SS.lib $(SRAM
   CLOCK_TRUNK=flow/core_clock.tcl SETUP_GUARD=0.25 \
   GLOBAL_ROUTE_ADJUSTMENTS="M2 0.25 M3 0.2 M4 0.1 M5 0.1 M6 0.1 M7 0.1"
 
-$(CORE)/cts/inputs: $(CORE)/place/tm_core.def $(TILE)/views/tm_tile_FF.lib flow/cts.tcl flow/core_clock.tcl \
+$(CORE)/cts/inputs: $(CORE)/place/tm_core.def $(TILE_TIMING) flow/cts.tcl flow/core_clock.tcl \
   $(LAYOUT_FLOW) $(CORE_SDC) FORCE
 	$(call stamp,$(filter-out FORCE,$^) $(FLOW_COMMON),$(CORE_LAYOUT) $(PNR))
 
 $(CORE)/cts/tm_core.def: $(CORE)/cts/inputs
 	$(CORE_LAYOUT) IN_DB=$(CORE)/place/tm_core.odb $(PNR) $(PNR_LOG) $(@D)/cts.log flow/cts.tcl
 
-$(CORE)/route/inputs: $(CORE)/cts/tm_core.def flow/route.tcl $(LAYOUT_FLOW) $(CORE_SDC) FORCE
+$(CORE)/route/inputs: $(CORE)/cts/tm_core.def $(TILE_TIMING) flow/route.tcl $(LAYOUT_FLOW) $(CORE_SDC) FORCE
 	$(call stamp,$(filter-out FORCE,$^) $(FLOW_COMMON),$(CORE_LAYOUT) $(PNR))
 
 $(CORE)/route/tm_core.def: $(CORE)/route/inputs
 	$(CORE_LAYOUT) IN_DB=$(CORE)/cts/tm_core.odb $(PNR) $(PNR_LOG) $(@D)/route.log flow/route.tcl
 
 # The last setup misses are mended by threshold swaps on the routed database
-$(CORE)/final/inputs: $(CORE)/route/tm_core.def flow/eco.tcl $(LAYOUT_FLOW) $(CORE_SDC) FORCE
+$(CORE)/final/inputs: $(CORE)/route/tm_core.def $(TILE_TIMING) flow/eco.tcl $(LAYOUT_FLOW) $(CORE_SDC) FORCE
 	$(call stamp,$(filter-out FORCE,$^) $(FLOW_COMMON),$(CORE_LAYOUT) $(PNR))
 
 $(CORE)/final/tm_core.def: $(CORE)/final/inputs
