@@ -253,33 +253,41 @@ module tm_merge
   assign fifo_pop  = fifo_valid & ~skid_valid_q;
   assign port_take = port_valid_q & result_ready;
 
+  // Each register's next state is decided by the registers alone twice,
+  // with the port's transfer taken and without it, and result_ready only
+  // selects between the two at the last mux, ahead of the 64 data registers
+  // (run 11: result_ready passed five gates before that fan-out and missed
+  // setup into port_data_q by 9.2 ps at the slow corner). The behaviour is
+  // the same as choosing among the cases in turn.
+  logic                port_valid_take, port_valid_stay;
+  logic                skid_valid_take, skid_valid_stay;
+  logic [RESULT_W-1:0] port_data_take,  port_data_stay;
+
+  // Taken: the skid entry moves to the port, else the FIFO's head does
+  assign port_valid_take = skid_valid_q | fifo_pop;
+  assign skid_valid_take = 1'b0;
+  assign port_data_take  = skid_valid_q ? skid_data_q
+                         : fifo_pop     ? fifo_head
+                         :                port_data_q;
+
+  // Not taken: the FIFO's head fills an empty port, or the skid entry
+  // behind a full one
+  assign port_valid_stay = port_valid_q | fifo_pop;
+  assign skid_valid_stay = skid_valid_q | (fifo_pop & port_valid_q);
+  assign port_data_stay  = (fifo_pop & ~port_valid_q) ? fifo_head : port_data_q;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       port_valid_q <= 1'b0;
       skid_valid_q <= 1'b0;
-    end else if (skid_valid_q) begin
-      if (port_take) begin
-        skid_valid_q <= 1'b0;
-      end
-    end else if (fifo_pop) begin
-      if (port_valid_q & ~port_take) begin
-        skid_valid_q <= 1'b1;
-      end else begin
-        port_valid_q <= 1'b1;
-      end
-    end else if (port_take) begin
-      port_valid_q <= 1'b0;
+    end else begin
+      port_valid_q <= port_take ? port_valid_take : port_valid_stay;
+      skid_valid_q <= port_take ? skid_valid_take : skid_valid_stay;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (skid_valid_q) begin
-      if (port_take) begin
-        port_data_q <= skid_data_q;
-      end
-    end else if (fifo_pop & (~port_valid_q | port_take)) begin
-      port_data_q <= fifo_head;
-    end
+    port_data_q <= port_take ? port_data_take : port_data_stay;
   end
 
   logic skid_clk;
