@@ -601,3 +601,10 @@ Changes after the freeze:
   results instead of two. Reason: the top routed from the commit above (run
   11) missed setup by 21.1 ps at the slow corner from tile 0's
   ``result_valid`` into the merge's slot logic, 650 um away.
+- Commit b2266ed, tm_merge: each result port register's next state is
+  computed from the registers with and without the transfer, and
+  ``result_ready`` selects between the two at the last mux. The behaviour
+  is unchanged (a sequential equivalence proof of the two versions passed).
+  Reason: the top routed from the commit above (run 11) missed setup by
+  9.2 ps at the slow corner from ``result_ready`` through five gates into the
+  port's 64 data registers.
