@@ -101,6 +101,113 @@ if {[llength $unwired] > 0} {
 }
 
 # ----------------------------------------------------------------------------
+# Dead buffer chains
+# ----------------------------------------------------------------------------
+
+# Placement's repair can leave chains of buffers whose first input has no
+# driver and whose last output has no load (run 11, layout c: 25 such chains
+# at the top, each ending where a tie cell's loads were moved). They carry no
+# signal, and the sign-off's structure check counts their inputs as
+# undriven. Each chain is followed from its undriven input; it is removed
+# only if every cell in it is a buffer or inverter that drives nothing but
+# the chain, and any other chain stops the stage. The sites it leaves are
+# filled again.
+proc net_driver {net} {
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return $bterm
+    }
+  }
+  return ""
+}
+proc single_stage {inst} {
+  regexp {^(BUF|INV)} [[$inst getMaster] getName]
+}
+proc stage_pins {inst} {
+  set in ""
+  set out ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      set out $iterm
+    } elseif {[$iterm isInputSignal]} {
+      set in $iterm
+    }
+  }
+  list $in $out
+}
+
+set dead_cells {}
+set dead_nets {}
+foreach inst [$block getInsts] {
+  if {![single_stage $inst]} {
+    continue
+  }
+  lassign [stage_pins $inst] din dout
+  if {$din eq "" || [net_driver [$din getNet]] ne ""} {
+    continue
+  }
+  set chain [list $inst]
+  set nets {}
+  if {[$din getNet] ne "NULL"} {
+    lappend nets [$din getNet]
+  }
+  for {set i 0} {$i < [llength $chain]} {incr i} {
+    lassign [stage_pins [lindex $chain $i]] din dout
+    set net [$dout getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    lappend nets $net
+    if {[llength [$net getBTerms]] > 0} {
+      error "the undriven chain from [$inst getName] reaches a port"
+    }
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $dout} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {![single_stage $load]} {
+        error "the undriven chain from [$inst getName] reaches [$load getName]/[[$iterm getMTerm] getName]"
+      }
+      lappend chain $load
+    }
+  }
+  lappend dead_cells {*}$chain
+  lappend dead_nets {*}$nets
+}
+set dead_cells [lsort -unique $dead_cells]
+set dead_nets [lsort -unique $dead_nets]
+puts "dead buffer chains: [llength $dead_cells] cells on [llength $dead_nets] nets"
+if {[llength $dead_cells] > 0} {
+  foreach net $dead_nets {
+    odb::dbNet_destroy $net
+  }
+  foreach inst $dead_cells {
+    odb::dbInst_destroy $inst
+  }
+  set fill_cells {}
+  foreach flavour {R L SL} {
+    foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+      lappend fill_cells ${name}_ASAP7_75t_$flavour
+    }
+  }
+  filler_placement $fill_cells
+  global_connect
+  check_placement
+}
+
+# ----------------------------------------------------------------------------
 # Final database, netlist and checks
 # ----------------------------------------------------------------------------
 
