@@ -11,9 +11,9 @@ The table lists every run that decided something, with its record. Slack is
 at the slow corner in the functional mode, hold at the fast corner. A dash
 means that the run did not reach that stage.
 
-=====  ========  ===========  ========  ========  ========  ========  =====  ==========  ===================
+=====  ========  ===========  ========  ========  ========  ========  =====  ==========  =====================
 Run    Level     Stage        WNS (ps)  TNS (ns)  Hold      Overflow  DRC    Area (um2)  Record
-=====  ========  ===========  ========  ========  ========  ========  =====  ==========  ===================
+=====  ========  ===========  ========  ========  ========  ========  =====  ==========  =====================
 01     tm_tile   synthesis    +1        0         -         -         -      8,899       01-synthesis-lanes
 01     tm_core   synthesis    -         -         -         -         -      34,718      01-synthesis-lanes
 02     tm_tile   placement    +12.8     0         -         -         -      10,109      02-placement
@@ -38,7 +38,13 @@ Run    Level     Stage        WNS (ps)  TNS (ns)  Hold      Overflow  DRC    Are
 10     tm_core   route b      -49.3     -2.00     -4.4      0         0      169,354     10-second-full-pass
 10     tm_core   route c      -61.9     -5.88     -0.2      0         0      169,669     10-second-full-pass
 10     tm_core   sign-off     -76.0     -3.03     -6.0      -         -      -           10-second-full-pass
-=====  ========  ===========  ========  ========  ========  ========  =====  ==========  ===================
+11     tm_tile   sign-off     +3.3      0         +3.9      -         0      10,596      11-port-paths-signoff
+11     tm_core   route a      -21.1     -         +2.6      0         0      -           11-port-paths-signoff
+11     tm_core   route b      -9.2      -0.062    +1.2      0         0      169,851     11-port-paths-signoff
+11     tm_core   route c      -7.5      -0.014    +1.7      0         0      170,460     11-port-paths-signoff
+11     tm_core   route d      -7.4      -0.014    +1.7      0         0      170,446     11-port-paths-signoff
+SOROW
+=====  ========  ===========  ========  ========  ========  ========  =====  ==========  =====================
 
 Area is the synthesized cell area, or the placed design area with the SRAMs and
 tiles at the top.
