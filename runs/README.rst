@@ -43,7 +43,6 @@ Run    Level     Stage        WNS (ps)  TNS (ns)  Hold      Overflow  DRC    Are
 11     tm_core   route b      -9.2      -0.062    +1.2      0         0      169,851     11-port-paths-signoff
 11     tm_core   route c      -7.5      -0.014    +1.7      0         0      170,460     11-port-paths-signoff
 11     tm_core   route d      -7.4      -0.014    +1.7      0         0      170,446     11-port-paths-signoff
-SOROW
 =====  ========  ===========  ========  ========  ========  ========  =====  ==========  =====================
 
 Area is the synthesized cell area, or the placed design area with the SRAMs and
