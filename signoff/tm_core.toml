@@ -137,10 +137,10 @@ reason = "a ring FIFO word is written before the Gray pointer that exposes it an
 # ----------------------------------------------------------------------------
 
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, "u_tile_*/scan_in" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "the flow swaps in scan flops and stitches the chains after placement; the RTL only declares the ports"
+reason = "the flow swaps in scan flops and stitches the chains after placement; the RTL only declares the ports. The chains drive each tile's scan_in from the top's lockup latches, where the RTL ties it to the top's scan_in ports; with scan_en at 0 a tile never reads scan_in (the tile's own equiv and rtl checks hold scan_en at 0), so both sides hold those pins at 0"
 
 [[allow]]
 what   = "latch"
