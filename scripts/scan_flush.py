@@ -2,7 +2,7 @@
 # ============================================================================
 # scan_flush.py - flush test of every scan chain on a netlist
 # ============================================================================
-"""Shifts a flush pattern through every chain of a placed netlist.
+"""Shifts a flush pattern through every chain of a netlist.
 
 usage: scan_flush.py OUT_DIR TOP SCANDEF NETLIST... -- LIBERTY... -- MODEL...
 
@@ -13,9 +13,11 @@ netlist from random register contents with scan_en high. At the top the TAP
 first loads SCAN_MODE (0010) into its instruction register, so that test mode
 holds the synchronized resets inactive; core_rst_n and ring_rst_n stay high.
 
-A copy of the placed tile netlist with one flop of chain_2 bypassed (the SI
-of its successor moved to its own SI net) failed here with 33 mismatches, all
-on chain 2, from the first compared cycle on.
+make scan-sim runs it on the final netlists of both levels. make
+scan-sim-bad runs it on a copy of the tile's final netlist in which
+scan_bypass.py moves the SI pin of chain_2's 102nd flop to the 101st flop's SI
+net: that copy failed with 33 mismatches, all on chain 2, from the first
+compared cycle on.
 """
 
 import os
@@ -25,6 +27,11 @@ import sys
 
 # Physical cells that the netlist keeps and that have no function
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)\w*$")
+
+# Clock gates of other sizes and thresholds, which the layout's repair and
+# threshold swaps bring in, take the given model of the smallest one
+CLOCK_GATE = re.compile(r"^ICGx\d+_ASAP7_75t_(R|L|SL)$")
+CLOCK_GATE_MODEL = "ICGx1_ASAP7_75t_R"
 
 # Bits shifted beyond the longest chain, and the start of each chain's marker
 TAIL = 64
@@ -201,9 +208,13 @@ def cell_library(out_dir, liberty, models, netlists):
     physical = os.path.join(out_dir, "physical.v")
     with open(physical, "w") as handle:
         for name in sorted(used - known):
-            if not PHYSICAL.match(name):
+            if CLOCK_GATE.match(name) and CLOCK_GATE_MODEL in given:
+                handle.write(f"module {name} (input CLK, input ENA, input SE, output GCLK);\n"
+                             f"  {CLOCK_GATE_MODEL} u_gate (.CLK, .ENA, .SE, .GCLK);\nendmodule\n")
+            elif PHYSICAL.match(name):
+                handle.write(f"module {name};\nendmodule\n")
+            else:
                 fail(f"cell {name} has no model")
-            handle.write(f"module {name};\nendmodule\n")
     return [cells, physical]
 
 
