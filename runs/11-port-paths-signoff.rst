@@ -145,18 +145,128 @@ ended in SIGNOFF PASS, with the same figures as run 10, so
    SIGNOFF PASS tm_tile: 26 passed; not applicable: frozen, macros, antenna,
          rebuilt, levels, goals, faults, record
 
+Its report was lost with the machine, and the top's levels check needs it,
+so after the top's whole run the tile's was repeated on the rebuilt layout
+(commit a2a732a, ``-j 6 --record``, 47 minutes). It ended in SIGNOFF PASS
+again, 26 passed, with setup +3.3 ps, hold +3.9 ps, IR drop 0.334 % and
+clock skew 25.8 ps; the bench now takes 862 cycles, as at the top. The
+top's levels check then passed (``--only levels``).
+
 5 Sign-off of the top
 =====================
 
-The top's whole run on layout d was started at commit a2a732a and had not
-ended when this record was written.
+Between sessions the machine was replaced and the build folder lost, and
+``make -j2 layout THREADS=7`` rebuilt both levels at commit a2a732a: the
+flow's figures came out as for layout d above (tile +2.3 ps and +2.7 ps,
+top -7.4 ps, -0.014 ns and +1.7 ps), and the routed pictures are equal pixel
+for pixel. The top's whole run (``signoff run signoff/tm_core.toml -j 5
+--record``, from a checkout of a2a732a, with only the gate-level
+simulations, flat timing's bad inputs and the guarded scan flushes of
+section 6 beside it) took 2 hours 36 minutes and ended in SIGNOFF FAIL.
+Excerpt:
+
+.. code-block:: text
+
+   PASS  bench        17 of 17 items passed, 1057 s
+   OPEN  equiv        5 of 6 items passed, 1127 s
+         fail macros: 48 of 5352 macro inputs differ from the synthesised
+         netlist: u_tile_7/scan_in[0], ... [open: tool: ...]
+   PASS  coverage     4 of 4 items passed, 1373 s
+   PASS  gatesim      24 of 24 items passed, 2094 s
+   OPEN  rtl          4 of 6 items passed, 2533 s
+         error registers: 867 of 23670 registers' next states are undecided,
+         with differences elsewhere: u_extrap.off7[0], ... and 862 more
+         note: every difference comes through those registers (the 49
+         lockup latches that have no partner)
+   PASS  crossings    12 of 12 items passed, 3717 s
+   PASS  macros       11 of 11 items passed, 3768 s
+   PASS  ir           2 of 2 items passed, 4509 s
+   PASS  electrical   25 of 25 items passed, 4596 s
+   OPEN  slack        78 of 84 items passed, 4611 s
+         fail setup/func/SS: -0.030207 ns (at least 0), hit_valid to
+         u_hit_loader.ready_q$_DFF_P_/D; 31 of 51714 endpoints miss, by
+         0.1638 ns in all
+         fail min_period/func/SS: -0.000754 ns (at least 0), u_tile_0/core_clk;
+         8 of 8 endpoints miss
+   PASS  mutants      2 of 2 items passed, 4710 s
+   PASS  lvs          7 of 7 items passed, 4955 s
+   FAIL  clocks       41 of 44 items passed, 7555 s
+         fail port_skew/func/SS/core_clk: 0.047472 ns (at most 0.033334),
+         u_hit_loader.entry_q[0][74]$_DFFE_PP_/CLK at 0.702, mean 0.6545;
+         131 of 351 port registers over
+   FAIL  drc          3 of 4 items passed, 8311 s
+         fail rule/M4.S.2: 1354 of 'Min. horizontal spacing between M4 :
+         40nm' at (308.63, 186.83) in tm_core, ... and 1351 more; stock
+         blocks have none
+   PASS  routing      6 of 6 items passed, 9069 s
+   FAIL  levels       0 of 1 items passed, 0 s
+         fail tm_tile: no run of its own has judged this GDS
+   FAIL  record       0 of 1 items passed, 0 s
+         fail pending/*: nothing fails under the pending row tm_core:record:
+         remove the row
+   SIGNOFF FAIL tm_core (not signed off): 23 passed; failed: drc, clocks,
+         levels, record; open: equiv, rtl, slack
+
+The other checks passed: lock, size, structure, design, placement, power,
+grid, parasitics, corners, exceptions, constrained, sdc and goals. Figures of
+the run (``runs/signoff.csv`` has the recorded ones): setup -30.2 ps at SS
+and +123.7 ps at FF in func, capture and bist; hold +0.16 ps at FF and
++2.6 ps at SS; mean clock arrival 654.5 ps at SS and 366.2 ps at FF, skew
+84.5 ps; static IR drop 1.20 % (8.39 mV, limit 1.7 %); power 111.0 mW;
+91,076 cells synthesized, 149,043 placed, utilization 63.1 %; 1,727 mm of
+signal wire; no router violation.
+
+What each miss says:
+
+- **slack.** Of the 31 failing endpoints in func at SS, 27 are on input
+  ports: ``hit_valid`` into the hit loader's ready register (-30.2 ps), its
+  fill count (-13.1 ps), its write pointer and the dispatcher's newest-hit
+  register; ``result_ready`` into 16 of the result port's data registers
+  (down to -13.1 ps); the seed port's ``seed_valid`` (-9.5 ps),
+  ``seed_empty`` (-8.4 ps) and three data bits. The other four are the
+  descriptor clock gate's enable (-3.6 ps) and three paths from the core
+  reset synchronizer into the ring FIFO (-1.2 ps). The flow read the worst
+  path at -7.4 ps. Both count the input budget from the register nearest the
+  mean clock arrival; the flow's lies at 647.5 ps, sign-off's at 669.1 ps
+  once the 33.4 ps of the clock port's driving cell, which only sign-off
+  has, is taken off. The flow loads both corners, and the helper that picks
+  the register ranks each by its largest distance from the mean over the
+  loaded corners, while sign-off loads one; that is the likely cause of the
+  21.6 ps, not yet tested. The min period miss is the tile view's own: its
+  minimum period is 667.42 ps, although the tile's own run passes setup.
+- **clocks.** Port registers must lie within 33.3 ps (5 % of the period) of
+  the mean arrival. The hit port's entry registers arrive at 702 ps, 47.5 ps
+  after the mean of 654.5 ps, and 131 of 351 port registers lie outside the
+  window. No check of the project measured this.
+- **drc.** Every marker lies on an SRAM's pin edge (x = 123, 169, 181, 228,
+  262, 274, 321, 402 and so on, y within the SRAM row): where a signal pin
+  shares a row with one of the macro's M4 supply rails, the rail ends 48 nm
+  inside the outline and the pin's inner edge, where the router's wire ends,
+  24 nm inside it. The gap of 24 nm is under the 40 nm line-end spacing of
+  M4.S.2. The top's own supply vias lie 0.24 um further in and take no part.
+- **levels.** The tile's own whole run on the same GDS was lost with the
+  machine; it was run again (section 4), and levels then passed.
+- **record.** The pending row for the record check was stale and is gone.
+
+The equivalence and RTL checks failed only on the tiles' ``scan_in`` pins,
+which the chains drive from the top's lockup latches where the RTL ties
+them to the top's ``scan_in`` ports; the RTL check's 867 undecided
+registers all hung on those differences. With those pins held at 0 on both
+sides in ``[[inserted]]`` (a tile never reads ``scan_in`` with ``scan_en``
+at 0), a run of only these two checks on the same layout (commit ebdbc06,
+``--only equiv,rtl``, out folder of its own) passed both: equiv 6 of 6, rtl
+7 of 7 items (its eighth, a stale pending row, is gone), with the note that
+2 of 76,380 compare points, ``u_extrap.off7[31]`` and ``u_extrap.off7[46]``,
+rest on 20,000 random cycles rather than a proof.
 
 6 The project's own checks
 ==========================
 
-The table gives layout b's results (previous session) and layout d's
-(``make targets flat-timing THREADS=7``, then the simulations after the
-top's sign-off).
+The table gives layout b's results and layout d's: ``make targets
+flat-timing THREADS=7`` before the machine was replaced (the rebuild gave
+the same flow figures and pictures), ``make gatesim gatesim-bad flat-bad``
+on the rebuilt layout beside the top's whole run, and the scan flushes after
+it, by the same commands as ``make scan-sim scan-sim-bad``.
 
 =============================  ====================================  ====================================
 Check                          Layout b (86bd5d5)                    Layout d (a2a732a)
@@ -175,28 +285,47 @@ Layout targets, tile           scan-only wire 6.72 % misses; SLVT    same layout
 Layout targets, top            scan-only wire 4.16 % (enable         scan-only wire 4.37 % (enable
                                1.57 %) misses; SLVT 14.2 %, hold     1.55 %) misses; SLVT 15.6 %, hold
                                buffers 4.62 %, channels 11.99 um     buffers 6.48 %, channels 11.99 um
-Gate-level reset, BIST         pass: control outputs known after     not run yet
-                               reset; BIST clean, one fault (SRAM
-                               6 address 200) and three faults
-                               (SRAM 13 address 44)
-Scan flush                     tile: 6 chains of 1,928 and 1,929     not run yet
-                               flops; top: 48 chains of 2,416 and
-                               2,417 flops, lockups included; both
-                               pass
-Bad inputs of each check       flat timing, layout targets,          layout targets failed as they
-                               gate-level reset and BIST: each       must (6 and 4 misses, and a
-                               failed as it must                     missing DEF)
+Gate-level reset, BIST         pass: control outputs known after     pass: control outputs known after
+                               reset; BIST clean, one fault (SRAM    reset; BIST clean, one fault (SRAM
+                               6 address 200) and three faults       6 address 200) and three faults
+                               (SRAM 13 address 44)                  (SRAM 13 address 44)
+Scan flush                     placed netlists: tile 6 chains of     final netlists: tile 6 chains of
+                               1,928 and 1,929 flops; top: 48        1,928 and 1,929 flops, 1,993
+                               chains of 2,416 and 2,417 flops,      cycles; top 48 chains of 2,416
+                               lockups included; both pass           and 2,417 flops, lockups
+                                                                     included, 2,481 cycles (22.5
+                                                                     minutes, 9.4 GB); both pass
+Bad inputs of each check       flat timing, layout targets,          flat timing, layout targets (6 and
+                               gate-level reset and BIST: each       4 misses, and a missing DEF),
+                               failed as it must                     gate-level reset and BIST, and the
+                                                                     tile's final netlist with chain 2
+                                                                     cut short by one flop (33
+                                                                     mismatches, all on chain 2): each
+                                                                     failed as it must
 =============================  ====================================  ====================================
 
 The flat check's input budgets count from a register near the mean of all
 115,887 register and SRAM clock pins, the tiles' included, whose late
-arrival at SS stands at 737 ps; the flow and the sign-off command count them
-from the top's own registers, 648 ps in the flow's report. The tiles'
-registers arrive 10 to 42 ps after the top's mean (flat report, func at SS),
-so the flat check reads every input path about 50 ps shorter.
+arrival at SS stands at 737 ps; the flow counts them from a register of the
+top at 648 ps, and the sign-off command from one at 702.5 ps, 669.1 ps
+without its clock port driver (section 5). The tiles' registers arrive 10 to
+42 ps after the top's mean (flat report, func at SS), so the flat check
+reads every input path about 50 ps shorter than the flow, and about 30 ps
+shorter than sign-off.
+
+The scan flush now runs on the final netlists (``make scan-sim``), which
+hold the clock tree, the hold buffers and the threshold swaps; before, it
+ran on the placed ones. The final netlists have clock gates of other sizes
+and thresholds (``ICGx1`` in three thresholds, ``ICGx4``), which take the
+smallest gate's model. ``make scan-sim-bad`` writes a copy of the tile's
+final netlist in which chain 2 skips its 101st flop
+(``scripts/scan_bypass.py``) and fails unless the flush fails on chain 2
+alone.
 
 A first start of the top's whole run on layout b was killed by the kernel's
 memory limit after 52 minutes, while the scan flush compiled its model
-beside it; a second start was ended with the working session. Beside the
-run on layout d, only the layout targets and flat timing ran (3.3 GB at
-most), and the simulations waited until it had ended.
+beside it; a second start was ended with the working session, and a third,
+on layout d, with the machine. The fourth, on the rebuilt layout d, ran
+alone but for the gate-level simulations and flat timing's bad inputs; a
+memory guard stopped the scan flushes whenever less than 6 GB stayed free,
+and they ran to the end once the whole run had ended.

@@ -43,7 +43,13 @@ Run    Level     Stage        WNS (ps)  TNS (ns)  Hold      Overflow  DRC    Are
 11     tm_core   route b      -9.2      -0.062    +1.2      0         0      169,851     11-port-paths-signoff
 11     tm_core   route c      -7.5      -0.014    +1.7      0         0      170,460     11-port-paths-signoff
 11     tm_core   route d      -7.4      -0.014    +1.7      0         0      170,446     11-port-paths-signoff
+11     tm_core   sign-off     -30.2     -0.164    +0.16     -         1,354  -           11-port-paths-signoff
+11     tm_core   trial A      -110.7    -6.68     -4.6      -         -      -           11-port-paths-signoff
+11     tm_core   trial B      -0.1      -0.0001   +3.6      0         0      170,527     11-port-paths-signoff
 =====  ========  ===========  ========  ========  ========  ========  =====  ==========  =====================
 
 Area is the synthesized cell area, or the placed design area with the SRAMs and
-tiles at the top.
+tiles at the top. The DRC column counts the router's violations, or for a
+sign-off row the rule deck's markers in the windows it checked (run 11's top:
+all M4.S.2, at the SRAM pins). Trials A and B of run 11 are routed after the
+top's sign-off and were not kept; trial B is after its ECO stage.
