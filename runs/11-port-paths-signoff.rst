@@ -329,3 +329,58 @@ on layout d, with the machine. The fourth, on the rebuilt layout d, ran
 alone but for the gate-level simulations and flat timing's bad inputs; a
 memory guard stopped the scan flushes whenever less than 6 GB stayed free,
 and they ran to the end once the whole run had ended.
+
+7 Trials after the sign-off, not kept
+=====================================
+
+Both trials rebuilt the top from synthesis at seven threads in a build
+folder of their own, with the tile's layout of run 11 unchanged. Neither is
+committed.
+
+=========  =============================================  ==================================================
+Trial      Change                                         Result
+=========  =============================================  ==================================================
+A          the hit loader's count and ready register get  routed -110.7 ps at SS (result_ready through
+           a next state with and without a pushed beat,   hold buffers into the result port's data
+           and hit_valid selects between them at the      registers), hold -4.6 ps; the ECO stage then
+           last mux; and the flow's core_clk port         stopped on a buffer whose outline its repair had
+           budgets 25 ps longer than sign-off's           changed
+B          the hit loader change alone                    routed -58.5 ps at SS (a ring FIFO pointer path
+                                                          through nine hold buffers), -0.1 ps and +3.6 ps
+                                                          after the ECO (one endpoint, the bank's valid
+                                                          flag), 170,527 um2; sign-off's slack check
+                                                          alone (``--only slack,clocks``): setup -11.0 ps
+                                                          at SS (15 endpoints, -0.064 ns, ten of them
+                                                          hit_data into the hit loader's entry
+                                                          registers), hold +1.5 ps, min period -0.75 ps
+                                                          at the tiles as before
+=========  =============================================  ==================================================
+
+The hit loader change was proved equal to the committed RTL by a sequential
+equivalence run in Yosys (``equiv_make``, ``equiv_simple -seq 2``,
+``equiv_induct``: 1,368 of 1,368 signals proved), and a copy whose ready
+register took the wrong fill count failed the same run. Trial A shows that
+longer port budgets in the flow move the repair onto the result port, whose
+registers also need hold buffers. Trial B is better than layout d in the
+flow (-0.1 ps against -7.4 ps) and in sign-off's timing (-11.0 ps against
+-30.2 ps, hit_valid no longer among the misses), but a whole sign-off of it
+would not have ended in the time left for this run, and the drc miss at the
+SRAM pins would stand as in layout d; the change is left for the next
+layout, with this record as its reason.
+
+The change of trials A and B, in ``tm_hit_loader``:
+
+.. code-block:: systemverilog
+
+   logic [1:0] fill_stay, fill_take;
+   logic       ready_stay, ready_take;
+
+   assign fill_stay  = fill_q - 2'(pop);
+   assign fill_take  = fill_q + 2'd1 - 2'(pop);
+   assign ready_stay = (fill_stay != 2'd2) & accepting;
+   assign ready_take = (fill_take != 2'd2) & accepting;
+   assign fill_next  = push ? fill_take : fill_stay;
+   // and in the register: ready_q <= push ? ready_take : ready_stay;
+
+The clocks check of trial B's run had not ended when this record was
+written.
