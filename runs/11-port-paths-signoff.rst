@@ -229,7 +229,7 @@ What each miss says:
   path at -7.4 ps. Both count the input budget from the register nearest the
   mean clock arrival; the flow's lies at 647.5 ps, sign-off's at 669.1 ps
   once the 33.4 ps of the clock port's driving cell, which only sign-off
-  has, is taken off. The flow loads both corners, and the helper that picks
+  has, is taken off. The flow loads both corners, and the procedure that picks
   the register ranks each by its largest distance from the mean over the
   loaded corners, while sign-off loads one; that is the likely cause of the
   21.6 ps, not yet tested. The min period miss is the tile view's own: its
