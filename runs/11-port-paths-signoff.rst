@@ -229,11 +229,16 @@ What each miss says:
   path at -7.4 ps. Both count the input budget from the register nearest the
   mean clock arrival; the flow's lies at 647.5 ps, sign-off's at 669.1 ps
   once the 33.4 ps of the clock port's driving cell, which only sign-off
-  has, is taken off. The flow loads both corners, and the procedure that picks
-  the register ranks each by its largest distance from the mean over the
-  loaded corners, while sign-off loads one; that is the likely cause of the
-  21.6 ps, not yet tested. The min period miss is the tile view's own: its
-  minimum period is 667.42 ps, although the tile's own run passes setup.
+  has, is taken off. A test on the routed database after the run (the ECO
+  stage's views and SPEF, in the layout tool) found half of the gap. The
+  flow's stages read the SDC, and so pick the reference register, before
+  they read the SPEF; read again after it, the SDC picks a register 10.0 ps
+  later (657.6 ps, and the path reads -17.5 ps), and with the slow corner
+  alone loaded, as in sign-off, 0.5 ps later still (658.1 ps, -18.0 ps). The
+  remaining 11 ps lie between the flow's extraction and clock port, which
+  has no driving cell in the flow, and sign-off's. The min period miss is
+  the tile view's own: its minimum period is 667.42 ps, although the tile's
+  own run passes setup.
 - **clocks.** Port registers must lie within 33.3 ps (5 % of the period) of
   the mean arrival. The hit port's entry registers arrive at 702 ps, 47.5 ps
   after the mean of 654.5 ps, and 131 of 351 port registers lie outside the
