@@ -249,6 +249,10 @@ What each miss says:
   inside the outline and the pin's inner edge, where the router's wire ends,
   24 nm inside it. The gap of 24 nm is under the 40 nm line-end spacing of
   M4.S.2. The top's own supply vias lie 0.24 um further in and take no part.
+  67 of the macro's 267 signal pins share a row with a rail, by its LEF.
+  Sign-off counts a macro's pin shapes as metal: the windows it checks hold
+  them on the drawn M4 layer. Whether a pin without a wire on it breaks the
+  rule too was not looked at.
 - **levels.** The tile's own whole run on the same GDS was lost with the
   machine; it was run again (section 4), and levels then passed.
 - **record.** The pending row for the record check was stale and is gone.
