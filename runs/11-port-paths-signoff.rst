@@ -31,7 +31,8 @@ early-tm_core              constrained failed crossings/shift: the false   a9e19
 =========================  ==============================================  ========
 
 The early run on the placed top then passed constrained (33 of 33),
-exceptions and sdc; the placed tile passed all six floorplan items, and the
+exceptions and sdc, and did so again on the rebuilt placement after the
+top's whole run; the placed tile passed all six floorplan items, and the
 bad floorplan still fails all six.
 
 2 RTL changes after the freeze
@@ -391,5 +392,6 @@ The change of trials A and B, in ``tm_hit_loader``:
    assign fill_next  = push ? fill_take : fill_stay;
    // and in the register: ready_q <= push ? ready_take : ready_stay;
 
-The clocks check of trial B's run had not ended when this record was
-written.
+In the same run trial B failed the clocks check as layout d does: port
+registers up to 48.2 ps from the mean arrival at SS (153 of 351, the
+latest the seed port's beat registers) and 37.8 ps at TT, against 33.3 ps.
