@@ -91,3 +91,8 @@ output_ns = [0.0, 10.0]
 [[goal]]
 figure = "bench_tracks_per_mcycle"
 min = 613333
+
+# Core outline, 4:3, around two rows of four tiles at 68 % and the spine
+[[goal]]
+figure = "die_area_um2"
+max = 281000

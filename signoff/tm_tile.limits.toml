@@ -21,3 +21,8 @@ name = "core_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.020]
+
+# Tile outline at 68 % utilization, aspect 1:1.2
+[[goal]]
+figure = "die_area_um2"
+max = 16200
