@@ -18,16 +18,20 @@ set options [list -timing_driven -density $::env(PLACE_DENSITY)]
 if {[info exists ::env(PLACE_ROUTABILITY)]} {
   lappend options -routability_driven
 }
+# The scan_en tree is built after placement from where its loads stand, so
+# placement's own buffering must leave the net alone
+set_dont_touch [get_nets -of_objects [get_ports scan_en]]
 global_placement {*}$options
 write_stage 4_1_global
 
 # ----------------------------------------------------------------------------
-# Scan chains
+# Scan chains and enable tree
 # ----------------------------------------------------------------------------
 
-# Stitched in the order of the first placement, ahead of repair, so that
-# repair and placed timing see the chains
+# Stitched and built in the order of the first placement, ahead of repair,
+# so that repair and placed timing see them
 source [file dirname [info script]]/scan_stitch.tcl
+source [file dirname [info script]]/scan_enable.tcl
 
 # ----------------------------------------------------------------------------
 # Ports and electrical repair

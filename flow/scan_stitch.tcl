@@ -299,52 +299,6 @@ proc stitch_run {name net run end_lockup end_x end_y} {
   return [list $net $latches]
 }
 
-# Buffer tree of scan_en after repair: buffers, depth, largest fanout, and
-# every scan enable pin reached
-proc report_scan_enable {} {
-  set net [[$::block findBTerm scan_en] getNet]
-  set buffers 0
-  set depth 0
-  set fanout 0
-  set reached 0
-  set level [list [list $net 0]]
-  while {[llength $level]} {
-    set next {}
-    foreach item $level {
-      lassign $item net inverted
-      set loads 0
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-          continue
-        }
-        incr loads
-        set inst [$iterm getInst]
-        set pin  [[$iterm getMTerm] getName]
-        set master [[$inst getMaster] getName]
-        if {$pin eq "SE" || $master eq $::tile_master} {
-          incr reached [expr {!$inverted}]
-        } elseif {[regexp {^(BUF|HB|INV)} $master]} {
-          incr buffers
-          lappend next [list [[$inst findITerm Y] getNet] [expr {$inverted ^ [string match INV* $master]}]]
-        }
-      }
-      set fanout [expr {max($fanout, $loads)}]
-    }
-    set level $next
-    incr depth
-  }
-  set pins 0
-  foreach inst [$::block getInsts] {
-    if {[$inst findITerm SE] ne "NULL" || [[$inst getMaster] getName] eq $::tile_master} {
-      incr pins
-    }
-  }
-  puts "scan_en tree: $buffers buffers, $depth levels, largest fanout $fanout, $reached of $pins enable pins"
-  if {$reached != $pins} {
-    error "scan_en reaches $reached of $pins scan enable pins"
-  }
-}
-
 # ----------------------------------------------------------------------------
 # Scan flops and their clock domains
 # ----------------------------------------------------------------------------
