@@ -119,7 +119,7 @@ $(TILE)/floorplan/3_grid.inputs: $(TILE)/floorplan/2_floorplan.odb flow/tile_gri
 $(TILE)/floorplan/3_grid.odb: $(TILE)/floorplan/3_grid.inputs
 	$(TILE_PNR) IN_DB=$(@D)/2_floorplan.odb $(PNR) $(PNR_LOG) $(@D)/3_grid.log flow/tile_grid.tcl
 
-$(TILE)/place/inputs: $(TILE)/floorplan/3_grid.odb flow/place.tcl flow/scan_stitch.tcl $(TILE_SDC) FORCE
+$(TILE)/place/inputs: $(TILE)/floorplan/3_grid.odb flow/place.tcl flow/scan_stitch.tcl flow/scan_enable.tcl $(TILE_SDC) FORCE
 	$(call stamp,$(filter-out FORCE,$^) $(FLOW_COMMON),$(TILE_PNR) $(PNR))
 
 # The scan definition is written with the placement, as a hand-off view
@@ -219,7 +219,7 @@ $(CORE)/floorplan/3_grid.odb: $(CORE)/floorplan/3_grid.inputs
 # each stamps them: a tile view that changes reruns the stages that read it.
 TILE_TIMING = $(TILE)/views/tm_tile_SS.lib $(TILE)/views/tm_tile_FF.lib
 
-$(CORE)/place/inputs: $(CORE)/floorplan/3_grid.odb flow/place.tcl flow/scan_stitch.tcl $(TILE)/place/tm_tile.scandef \
+$(CORE)/place/inputs: $(CORE)/floorplan/3_grid.odb flow/place.tcl flow/scan_stitch.tcl flow/scan_enable.tcl $(TILE)/place/tm_tile.scandef \
   $(TILE)/views/tm_tile_SS.lib $(CORE_SDC) FORCE
 	$(call stamp,$(filter-out FORCE,$^) $(FLOW_COMMON),$(CORE_PNR) $(PNR))
 
@@ -248,7 +248,8 @@ CORE_LAYOUT = $(call pnr_corners_env,tm_core,$(TILE)/views/tm_tile_SS.lib $(SRAM
     $(TILE)/views/tm_tile_FF.lib $(SRAM_LIB),$(TILE)/views/tm_tile.lef $(SRAM_LEF)) SDC_FILE=$(CORE_SDC) \
   ROUTING_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 CLOCK_SKEW=35 HOLD_MARGIN=12 LAYOUT_HOOKS=tools/layout_hooks.tcl \
   CLOCK_TRUNK=flow/core_clock.tcl SETUP_GUARD=0.25 \
-  GLOBAL_ROUTE_ADJUSTMENTS="M2 0.25 M3 0.2 M4 0.1 M5 0.1 M6 0.1 M7 0.1"
+  GLOBAL_ROUTE_ADJUSTMENTS="M2 0.25 M3 0.2 M4 0.1 M5 0.1 M6 0.1 M7 0.1" \
+  PORT_WINDOW_PORTS="{seed_* hit_* result_ready} {seed_ready hit_ready result_valid result_data*}"
 
 $(CORE)/cts/inputs: $(CORE)/place/tm_core.def $(TILE_TIMING) flow/cts.tcl flow/core_clock.tcl \
   $(LAYOUT_FLOW) $(CORE_SDC) FORCE

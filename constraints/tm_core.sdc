@@ -105,9 +105,9 @@ foreach inputs [list $link_inputs $result_inputs $ring_inputs $tap_inputs \
 }
 set_load 10 [all_outputs]
 
-# Only sign-off drives the clock ports, as the tile's views are written in
-# the flow's mode
-if {$mode ne "flow"} {
+# Only sign-off and the routed stages, which set drive_clock_ports, drive
+# the clock ports, as the views are written in the flow's mode
+if {$mode ne "flow" || [info exists ::drive_clock_ports]} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {core_clk ring_clk tck}]
 }
 

@@ -56,9 +56,9 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {scan_en scan_in*
 set_load 10 [all_outputs]
 
 # The tile's timing views come from the flow's mode. A driver on the clock
-# port would be counted into every arc of those views, so only sign-off
-# sets it.
-if {$mode ne "flow"} {
+# port would be counted into every arc of those views, so only sign-off and
+# the routed stages, which set drive_clock_ports, set it.
+if {$mode ne "flow" || [info exists ::drive_clock_ports]} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports core_clk]
 }
 

@@ -59,32 +59,6 @@ foreach iterm $srams {
 # After the tree
 # ----------------------------------------------------------------------------
 
-# Mean of the early and late arrival of a clock's rising edge at a pin
-proc clock_arrival {pin corner {clock core_clk}} {
-  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
-  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
-    error "no arrival of $clock at [get_full_name $pin]"
-  }
-  return [expr {($early + $late) / 2}]
-}
-
-# Mean arrival of a clock at the top's own registers
-proc register_mean {corner {clock core_clk}} {
-  set total 0.0
-  set count 0
-  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-    if {[[[ord::get_db] findMaster [get_property [get_property $pin instance] ref_name]] isBlock]} {
-      continue
-    }
-    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
-    if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
-      set total [expr {$total + ($early + $late) / 2}]
-      incr count
-    }
-  }
-  return [expr {$total / $count}]
-}
-
 # The tile's mean insertion delay at a corner, from its timing view: the
 # middle of its shortest and longest clock tree path at the sharpest edge
 proc tile_latency {libs} {
@@ -237,58 +211,6 @@ proc finish_clock_trunk {} {
   }
 
   # --------------------------------------------------------------------------
-  # Registers that take the link and result inputs
-  # --------------------------------------------------------------------------
-
-  # Input budgets count from the late arrival at a register near the mean,
-  # and a register that takes an input is judged at its own early arrival,
-  # so the derates of the whole tree, some 50 ps at SS, come off every input
-  # path (run 10: seed inputs missed by 110 ps, 85 of them so). Each leaf
-  # net's registers that take an input and stand less than 20 ps behind the
-  # mean wait behind a buffer of their own, a round at a time.
-  set port_registers {}
-  set paths [find_timing_paths -from [get_ports {seed_* hit_* result_ready}] -path_delay max \
-    -group_path_count 100000 -endpoint_path_count 1]
-  foreach path $paths {
-    if {[catch {get_property [get_property $path endpoint] instance} cell] || $cell eq ""} {
-      continue
-    }
-    if {![regexp {^(S?DFF|SDF)} [get_property $cell ref_name]]} {
-      continue
-    }
-    foreach cell_pin [get_pins -of_objects $cell] {
-      if {[get_property $cell_pin lib_pin_name] eq "CLK"} {
-        dict set port_registers [get_full_name $cell] $cell_pin
-      }
-    }
-  }
-  puts "[dict size $port_registers] registers take the link and result inputs"
-  set step 0
-  for {set round 0} {$round < 3} {incr round} {
-    estimate_parasitics -placement
-    set mean [register_mean SS]
-    set groups [dict create]
-    foreach name [dict keys $port_registers] {
-      set pin [dict get $port_registers $name]
-      if {[clock_arrival $pin SS] < $mean + 20.0} {
-        dict lappend groups [get_full_name [get_nets -of_objects $pin]] $pin
-      }
-    }
-    puts [format "round %d: %d registers to delay on %d leaf nets, mean %.1f ps" $round \
-      [llength [concat {*}[dict values $groups]]] [dict size $groups] $mean]
-    if {![dict size $groups]} {
-      break
-    }
-    # A leaf buffer's drive, so that the clock pins keep their slew
-    dict for {net pins} $groups {
-      set cell [expr {[llength $pins] > 24 ? "BUFx16f_ASAP7_75t_R" : "BUFx6f_ASAP7_75t_R"}]
-      insert_buffer -buffer_cell $cell -load_pins $pins \
-        -buffer_name clock_port_delay_$step -net_name clock_port_delay_$step
-      incr step
-    }
-  }
-
-  # --------------------------------------------------------------------------
   # ring_clk against core_clk
   # --------------------------------------------------------------------------
 
@@ -316,7 +238,7 @@ proc finish_clock_trunk {} {
   }
   puts [format "ring_clk: registers at %.1f ps behind %d buffers, core_clk's at %.1f ps" $ring_mean $step $core_mean]
 
-  # Tile, port and ring delays keep their cells through the repairs
+  # Tile and ring delays keep their cells through the repairs
   foreach inst [$block getInsts] {
     if {[string match clock_* [$inst getName]]} {
       set_dont_touch [$inst getName]

@@ -36,3 +36,15 @@ proc add_shift_mode {} {
   set_mode flow
   set_scene SS
 }
+
+# Port budgets count from the mean arrival at the registers, which moves
+# with the parasitics. Once a stage has new parasitics it reads the SDC
+# again, so that it times the ports from the register that sign-off picks on
+# the same wires (run 11: 10 ps of the 21.6 ps between the two references).
+# The routed stages also drive the clock ports, as sign-off does.
+proc read_constraints_again {} {
+  set_mode flow
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+  add_shift_mode
+}

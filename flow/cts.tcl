@@ -87,6 +87,7 @@ check_placement
 
 estimate_parasitics -placement
 report_tree "after repair"
+report_port_window "after repair"
 report_design_area
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end

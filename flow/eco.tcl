@@ -9,8 +9,10 @@ if {[info exists ::env(LAYOUT_HOOKS)]} {
   source $::env(LAYOUT_HOOKS)
 }
 
-# Port budgets follow the tree, so the SDC is read with the tree built
+# Port budgets follow the tree, so the SDC is read with the tree built.
+# The clock ports are driven as in sign-off.
 set ::clock_tree_built 1
+set ::drive_clock_ports 1
 set_mode flow
 read_stage $::env(IN_DB)
 set_propagated_clock [all_clocks]
@@ -38,6 +40,7 @@ proc report_stage {title} {
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $out/routed.spef
 read_spef $out/routed.spef
+read_constraints_again
 report_stage "routed, before the ECO"
 
 # ----------------------------------------------------------------------------
@@ -219,9 +222,11 @@ drt::check_drc -output_file $out/drc.rpt
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $out/$design.spef
 read_spef $out/$design.spef
+read_constraints_again
 
 report_stage "routed, extracted"
 report_clock_tree "routed"
+report_port_window "routed"
 report_clock_skew -digits 1
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end

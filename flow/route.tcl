@@ -10,8 +10,10 @@ if {[info exists ::env(LAYOUT_HOOKS)]} {
   source $::env(LAYOUT_HOOKS)
 }
 
-# Port budgets follow the tree, so the SDC is read with the tree built
+# Port budgets follow the tree, so the SDC is read with the tree built.
+# From here on the clock ports are driven as in sign-off.
 set ::clock_tree_built 1
+set ::drive_clock_ports 1
 set_mode flow
 read_stage $::env(IN_DB)
 set_propagated_clock [all_clocks]
@@ -47,7 +49,9 @@ global_route -congestion_report_file $out/congestion.rpt
 report_wire_length -summary -global_route
 
 estimate_parasitics -global_routing
+read_constraints_again
 report_stage "global route"
+report_port_window "at global route"
 report_clock_tree "at global route, before repair"
 
 # The tool's own clean-up of the tree on the global routes, where the hooks
@@ -72,6 +76,7 @@ detailed_placement
 global_route -end_incremental
 
 estimate_parasitics -global_routing
+read_constraints_again
 report_stage "global route, repaired"
 report_clock_tree "at global route"
 
@@ -161,8 +166,10 @@ drt::check_drc -output_file $out/drc.rpt
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $out/$design.spef
 read_spef $out/$design.spef
+read_constraints_again
 
 report_stage "routed, extracted"
+report_port_window "routed"
 report_clock_tree "routed"
 report_clock_skew -digits 1
 report_checks -path_delay max -group_path_count 5 -format end
