@@ -199,12 +199,47 @@ puts "parasitics: every loaded net annotated, [dict size $top_share] tile pins j
 # Constraints
 # ----------------------------------------------------------------------------
 
-# Port budgets follow the built tree
+# Port budgets follow the built tree. They count from the mean arrival at
+# the top's own registers, as in sign-off, where the tiles are blocks whose
+# registers are not sinks of the top's tree. Read flat, the tiles' registers
+# would join that mean and move the reference 10 to 42 ps later (run 11),
+# so the SDC's register list is cut to the top's own each time it is read.
+proc top_registers_only {args} {
+  if {[info commands ::clock_arrival::sinks] eq ""
+      || [string match *every_sink* [info body ::clock_arrival::sinks]]} {
+    return
+  }
+  catch {rename ::clock_arrival::every_sink ""}
+  rename ::clock_arrival::sinks ::clock_arrival::every_sink
+  proc ::clock_arrival::sinks {clock} {
+    dict map {corner pins} [::clock_arrival::every_sink $clock] {
+      dict filter $pins script {pin latency} {
+        expr {![string match u_tile_* [get_full_name $pin]]}
+      }
+    }
+  }
+}
+trace add execution source leave top_registers_only
+
 set ::clock_tree_built 1
 if {[catch {read_sdc $::env(SDC_FILE)} message]} {
   fail "the constraints do not read flat: $message"
 }
 set_propagated_clock [all_clocks]
+
+# The tile's own constraints cut its scan ports outside shift mode, where
+# the tester holds scan_in and ignores scan_out, and its views carry no check
+# on them. Flat, the same cut goes through the tiles' pins: the half-cycle
+# paths from the top's lockup latches into the tiles' first scan flops only
+# carry data while shifting.
+if {$mode ne "shift"} {
+  set_false_path -through [get_pins u_tile_*/scan_in*]
+  set_false_path -through [get_pins u_tile_*/scan_out*]
+}
+set reference [lindex [at_mean_arrival core_clk] end]
+if {$reference ne "core_clk"} {
+  puts "core_clk port reference: [get_full_name $reference]"
+}
 
 # ----------------------------------------------------------------------------
 # Setup and hold
