@@ -12,7 +12,7 @@ include tools/sim.mk
 .DEFAULT_GOAL := all
 
 .DELETE_ON_ERROR:
-.PHONY: all synth-tile place-tile views-tile synth-core place-core images scan-sim scan-sim-bad clean FORCE \
+.PHONY: drc-classes all synth-tile place-tile views-tile synth-core place-core images scan-sim scan-sim-bad clean FORCE \
   layout cts-tile route-tile gds-tile cts-core route-core gds-core images-routed views-core handoff signoff \
   bumps
 
@@ -329,8 +329,16 @@ signoff: layout handoff
 	status=0; \
 	signoff run signoff/tm_tile.toml -j 4 || status=1; \
 	signoff run signoff/tm_core.toml -j 3 || status=1; \
-	$(MAKE) --no-print-directory -k targets flat-timing flat-bad gatesim gatesim-bad scan-sim scan-sim-bad || status=1; \
+	$(MAKE) --no-print-directory -k targets flat-timing flat-bad gatesim gatesim-bad scan-sim scan-sim-bad \
+	  drc-classes || status=1; \
 	exit $$status
+
+# Every marker of a DRC rule that failed in the top's sign-off run must lie
+# between a signal pin and a supply rail of one SRAM, as the kit's abstract
+# draws both, with no wire of the design in the gap
+drc-classes:
+	python3 scripts/drc_classes.py $(BUILD)/signoff/tm_core $(CORE)/final/tm_core.def \
+	  $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(SRAM_LEF)
 
 # ----------------------------------------------------------------------------
 # Scan shift simulation of the final netlists
