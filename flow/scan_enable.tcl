@@ -5,9 +5,9 @@
 # Sourced by place.tcl after the chains are stitched. The enable pins are cut
 # by recursive bisection into clusters of nearly equal size, each driven by a
 # buffer at its centre. The cluster buffers are grouped the same way under
-# branch buffers, until one root buffer drives the last level. The tree is
-# then marked dont_touch, because repair would otherwise rebuild it by fanout
-# into a chain of buffers and inverters up to 19 deep.
+# branch buffers, until one root buffer drives the last level. The leaves
+# are then marked dont_touch, because repair would otherwise rebuild them by
+# fanout into a chain of buffers and inverters up to 19 deep.
 
 set leaf_fanout   64
 set branch_fanout 8
@@ -160,7 +160,7 @@ set enable_pins [llength $level]
 # ----------------------------------------------------------------------------
 
 set enable_cells {}
-set enable_nets  [list [$enable_net getName]]
+set enable_nets  {}
 set fanout $leaf_fanout
 set master $leaf_master
 set stages {leaf branch trunk}
@@ -190,6 +190,10 @@ set y [expr {[::tcl::mathop::+ 0.0 {*}[lmap point $level {lindex $point 2}]] / [
 set root [add_enable_buffer scan_en_root $branch_master $x $y [lmap point $level {lindex $point 0}]]
 [$root findITerm A] connect $enable_net
 
-set_dont_touch [get_cells $enable_cells]
-set_dont_touch [get_nets $enable_nets]
+# Only the leaves are kept from repair. The branch and trunk nets, and the
+# net from the port to the root, may cross the whole top (426 ps of slew at
+# SS there when all were kept), so repair may buffer them for slew.
+set leaf_cells [lsearch -all -inline $enable_cells scan_en_leaf_*]
+set_dont_touch [get_cells $leaf_cells]
+set_dont_touch [get_nets [lmap cell $leaf_cells {string cat $cell _out}]]
 puts "scan_en tree built: [llength $enable_cells] buffers for $enable_pins enable pins"

@@ -24,3 +24,22 @@ write_timing_model -library_name ${design}_$corner $::env(OUT_DIR)/${design}_$co
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $::env(OUT_DIR)/$design.lef
 }
+
+# The model's least period runs 2 to 4 ps over the block's own slowest
+# register path at SS (the clock-path cell derates, as the model counts
+# them), and the level above takes it as a limit on its clock. A view over
+# the period stops the build.
+set file [open $::env(OUT_DIR)/${design}_$corner.lib]
+set text [read $file]
+close $file
+set period [get_property [get_clocks core_clk] period]
+set found [regexp -all -inline {timing_type : minimum_period;\s*rise_constraint\(scalar\) \{\s*values\("([0-9.]+)"} $text]
+if {[llength $found] / 2 != [regexp -all {minimum_period} $text]} {
+  error "the $corner view's minimum period is written in a form this check does not read"
+}
+foreach {- least} $found {
+  puts [format "view minimum period %.2f ps, clock period %.2f ps" $least $period]
+  if {$least > $period} {
+    error "the $corner view's minimum period of $least ps exceeds the clock period of $period ps"
+  }
+}
