@@ -28,7 +28,10 @@ Scan                 core_clk   south   48 chains, stitched by the layout flow
 
 A stream transfer takes place at a rising edge of core_clk where valid and
 ready are both high. The sender keeps valid and the data stable until the
-transfer. Ready may be low for any number of cycles.
+transfer. Ready may be low for any number of cycles. ``seed_ready`` and
+``hit_ready`` do not depend on valid, and they can be high in every other
+cycle without a transfer while the core waits for room, so a sender that
+raises valid only after it has seen ready runs at half rate or less.
 
 2 Ports of tm_core
 ==================

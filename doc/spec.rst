@@ -561,9 +561,9 @@ SRAM (earliest cycle, then lowest number) and its address are kept.
 
 A BIST request first quiesces the core. Both input streams complete the newest
 event that either has started, and the tiles drain and their results leave.
-While the request waits for that point, the seed port drops ``seed_ready`` for
-one cycle after each beat that it takes, and judges the stop point on the beat
-it holds.
+While the request waits for that point, ``seed_ready`` is high in at most
+every other cycle, so the seed port judges the stop point on each beat it has
+taken before the next can come.
 Only then does the BIST take the SRAMs. When it is done, the event state, the
 sector index and the dispatch state are cleared before the ports are ready
 again, so traffic restarts with a new event. The BIST is started and read
@@ -608,3 +608,18 @@ Changes after the freeze:
   Reason: the top routed from the commit above (run 11) missed setup by
   9.2 ps at the slow corner from ``result_ready`` through five gates into the
   port's 64 data registers.
+- tm_seed_intake, tm_hit_loader, tm_merge: every core_clk input of the top
+  goes into a register, and ``seed_ready`` and ``hit_ready`` come from
+  registered state alone. The seed stream state follows the port register,
+  the hit port gets a port register ahead of a FIFO of three entries, so hits
+  reach the loader one cycle later, and both ready outputs can fall for a
+  cycle without a transfer. The result port presents two slots under a
+  registered read pointer and behaves as before at its ports. A sequential
+  equivalence proof of the two versions of tm_merge passed with the result
+  narrowed to 2 bits; at 64 bits it did not finish in 25 minutes, so the
+  full width is not proved. Reason: the top's sign-off
+  slack report of run 11: input ports missed setup at the slow corner, by
+  30.2 ps from ``hit_valid`` through the count compare into the hit loader's
+  ready register, and also from ``seed_valid`` and ``seed_empty`` into the
+  seed intake's stop logic and from ``result_ready`` into the result port's
+  data registers.

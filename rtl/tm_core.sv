@@ -287,14 +287,12 @@ module tm_core
   // Hit loader and sector index
   // ==========================================================================
 
-  // BIST quiesce closes the hit port from outside the loader as well, so the
-  // loader sees no beat in the cycles that fix the stop point.
-  logic hit_block;
-  logic loader_hit_ready;
-  logic hit_accept;
-
-  assign hit_ready  = loader_hit_ready & ~hit_block;
-  assign hit_accept = hit_valid & hit_ready;
+  // BIST quiesce closes the hit port at once, so no beat is taken in the
+  // cycles that fix the stop point. Dispatch follows the hit stream from the
+  // port register.
+  logic               hit_block;
+  logic               hit_taken;
+  logic [EVENT_W-1:0] hit_taken_event;
 
   logic                head_valid;
   logic                head_buf;
@@ -325,11 +323,14 @@ module tm_core
     .clk              (core_clk),
     .rst_n            (core_rst_sync_n),
     .port_rst_n       (port_rst_sync_n),
-    .hit_valid        (hit_valid & ~hit_block),
-    .hit_ready        (loader_hit_ready),
+    .hit_valid        (hit_valid),
+    .hit_ready        (hit_ready),
     .hit_last         (hit_last),
     .hit_event        (hit_event),
     .hit_data         (hit_data),
+    .block            (hit_block),
+    .port_valid       (hit_taken),
+    .port_event       (hit_taken_event),
     .head_valid       (head_valid),
     .head_buf         (head_buf),
     .head_event       (head_event),
@@ -421,8 +422,8 @@ module tm_core
     .seed_drained     (seed_drained),
     .seed_block       (seed_block),
     .seed_clear       (seed_clear),
-    .hit_accept       (hit_accept),
-    .hit_event        (hit_event),
+    .hit_accept       (hit_taken),
+    .hit_event        (hit_taken_event),
     .hit_block        (hit_block),
     .extrap_enable    (extrap_enable),
     .extrap_busy      (extrap_busy),

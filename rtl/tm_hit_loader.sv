@@ -15,6 +15,9 @@ module tm_hit_loader
   input  logic                    hit_last,
   input  logic [EVENT_W-1:0]      hit_event,
   input  logic [WORD_W-1:0]       hit_data,
+  input  logic                    block,
+  output logic                    port_valid,
+  output logic [EVENT_W-1:0]      port_event,
 
   // event buffers
   output logic                    head_valid,
@@ -55,48 +58,74 @@ module tm_hit_loader
   localparam int BEAT_W = 1 + EVENT_W + WORD_W;
 
   // --------------------------------------------------------------------------
+  // Port register
+  // --------------------------------------------------------------------------
+
+  // Every beat taken spends one cycle here before the FIFO, so the port's
+  // inputs reach only this register (run 11: hit_valid through the count
+  // compare into ready_q missed setup by 30.2 ps at the slow corner). The
+  // reset input is asserted asynchronously, and block comes from a
+  // register, so the port refuses beats at once.
+  logic              ready_q;
+  logic              port_valid_q;
+  logic [BEAT_W-1:0] port_q;
+
+  assign hit_ready = ready_q & ~block & port_rst_n;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_valid_q <= 1'b0;
+    end else begin
+      port_valid_q <= hit_valid & hit_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    port_q <= {hit_last, hit_event, hit_data};
+  end
+
+  assign port_valid = port_valid_q;
+  assign port_event = port_q[WORD_W +: EVENT_W];
+
+  // --------------------------------------------------------------------------
   // Input FIFO
   // --------------------------------------------------------------------------
 
-  // Two entries let hit_ready come from a register at full rate.
-  logic [BEAT_W-1:0] entry_q [2];
-  logic              write_ptr_q;
-  logic              read_ptr_q;
+  localparam int DEPTH = 3;
+
+  logic [BEAT_W-1:0] entry_q [DEPTH];
+  logic [1:0]        write_ptr_q;
+  logic [1:0]        read_ptr_q;
   logic [1:0]        fill_q;
-  logic              ready_q;
-  logic              push;
   logic              pop;
   logic [1:0]        fill_next;
   logic              beat_take;
   logic              consume;
   logic              accepting;
 
-  // The reset input is asserted asynchronously, so the port refuses beats at
-  // once, even before the next clock edge.
-  assign hit_ready = ready_q & port_rst_n;
-  assign push      = hit_valid & hit_ready;
   assign pop       = beat_take & (fill_q != 2'd0);
-  assign fill_next = fill_q + 2'(push) - 2'(pop);
+  assign fill_next = fill_q + 2'(port_valid_q) - 2'(pop);
 
-  // The free entry takes the port's beat in every cycle and counts only once
-  // pushed, so the late hit_valid reaches the pointers and not the enables
   always_ff @(posedge clk) begin
-    if (fill_q != 2'd2) begin
-      entry_q[write_ptr_q] <= {hit_last, hit_event, hit_data};
+    if (port_valid_q) begin
+      entry_q[write_ptr_q] <= port_q;
     end
   end
 
+  // Ready reads no port. A beat can be taken in any cycle in which ready is
+  // high and lands in the FIFO two edges later, so ready stays high only
+  // while such a beat and one more fit.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_ptr_q <= 1'b0;
-      read_ptr_q  <= 1'b0;
+      write_ptr_q <= '0;
+      read_ptr_q  <= '0;
       fill_q      <= '0;
       ready_q     <= 1'b0;
     end else begin
-      write_ptr_q <= write_ptr_q ^ push;
-      read_ptr_q  <= read_ptr_q ^ pop;
+      write_ptr_q <= port_valid_q ? ((write_ptr_q == 2'(DEPTH - 1)) ? 2'd0 : write_ptr_q + 2'd1) : write_ptr_q;
+      read_ptr_q  <= pop ? ((read_ptr_q == 2'(DEPTH - 1)) ? 2'd0 : read_ptr_q + 2'd1) : read_ptr_q;
       fill_q      <= fill_next;
-      ready_q     <= (fill_next != 2'd2) & accepting;
+      ready_q     <= (3'(fill_next) + 3'(ready_q) < 3'(DEPTH)) & accepting;
     end
   end
 

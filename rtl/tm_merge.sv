@@ -233,80 +233,70 @@ module tm_merge
   end
 
   // --------------------------------------------------------------------------
-  // Port register with a skid entry
+  // Result port slots
   // --------------------------------------------------------------------------
 
-  // result_data and result_valid come straight from registers beside the
-  // port, and result_ready reaches only these registers. The FIFO is read on
-  // a registered ready (the skid entry is free), so no port path crosses the
-  // FIFO's read mux, and one result a cycle still leaves. The port registers
-  // run on the free clock: a gated clock would arrive later and shorten the
-  // output budget.
-  logic                port_valid_q;
-  logic [RESULT_W-1:0] port_data_q;
-  logic                skid_valid_q;
-  logic [RESULT_W-1:0] skid_data_q;
+  // Two slots, loaded in turn from the FIFO and presented in turn under a
+  // registered read pointer. result_ready reaches only the pointer and the
+  // valid flags, never a data enable, and result_data passes one 2:1 mux
+  // (run 11, flat timing: result_ready into the port register's 64 data
+  // flops missed setup by 48.7 ps at the slow corner). The slots
+  // run on the free clock, because a gated clock would arrive later and
+  // shorten the output budget.
+  logic [RESULT_W-1:0] slot_q [2];
+  logic                write_slot_q;
+  logic                read_slot_q;
+  logic [1:0]          slot_valid_q;
+  logic                out_valid_q;
   logic [RESULT_W-1:0] fifo_head;
-  logic                port_take;
+  logic [1:0]          load;
+  logic [1:0]          drop;
+  logic [1:0]          valid_stay;
+  logic [1:0]          valid_take;
 
   assign fifo_head = fifo[read_ptr_q];
-  assign fifo_pop  = fifo_valid & ~skid_valid_q;
-  assign port_take = port_valid_q & result_ready;
 
-  // Each register's next state is decided by the registers alone twice,
-  // with the port's transfer taken and without it, and result_ready only
-  // selects between the two at the last mux, ahead of the 64 data registers
-  // (run 11: result_ready passed five gates before that fan-out and missed
-  // setup into port_data_q by 9.2 ps at the slow corner). The behaviour is
-  // the same as choosing among the cases in turn.
-  logic                port_valid_take, port_valid_stay;
-  logic                skid_valid_take, skid_valid_stay;
-  logic [RESULT_W-1:0] port_data_take,  port_data_stay;
+  // A slot is written only while it is empty, so the FIFO pops exactly when
+  // a slot loads.
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      load[i]       = fifo_valid & (write_slot_q == 1'(i)) & ~slot_valid_q[i];
+      drop[i]       = out_valid_q & (read_slot_q == 1'(i));
+      valid_stay[i] = slot_valid_q[i] | load[i];
+      valid_take[i] = (slot_valid_q[i] & ~drop[i]) | load[i];
+    end
+  end
 
-  // Taken: the skid entry moves to the port, else the FIFO's head does
-  assign port_valid_take = skid_valid_q | fifo_pop;
-  assign skid_valid_take = 1'b0;
-  assign port_data_take  = skid_valid_q ? skid_data_q
-                         : fifo_pop     ? fifo_head
-                         :                port_data_q;
+  assign fifo_pop = load[0] | load[1];
 
-  // Not taken: the FIFO's head fills an empty port, or the skid entry
-  // behind a full one
-  assign port_valid_stay = port_valid_q | fifo_pop;
-  assign skid_valid_stay = skid_valid_q | (fifo_pop & port_valid_q);
-  assign port_data_stay  = (fifo_pop & ~port_valid_q) ? fifo_head : port_data_q;
-
+  // Both arms of each select come from registers, and result_ready picks
+  // one at the last mux.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      port_valid_q <= 1'b0;
-      skid_valid_q <= 1'b0;
+      write_slot_q <= 1'b0;
+      read_slot_q  <= 1'b0;
+      slot_valid_q <= '0;
+      out_valid_q  <= 1'b0;
     end else begin
-      port_valid_q <= port_take ? port_valid_take : port_valid_stay;
-      skid_valid_q <= port_take ? skid_valid_take : skid_valid_stay;
+      write_slot_q <= write_slot_q ^ fifo_pop;
+      read_slot_q  <= result_ready ? read_slot_q ^ out_valid_q : read_slot_q;
+      slot_valid_q <= result_ready ? valid_take : valid_stay;
+      out_valid_q  <= result_ready ? valid_take[read_slot_q ^ out_valid_q] : valid_stay[read_slot_q];
     end
   end
 
   always_ff @(posedge clk) begin
-    port_data_q <= port_take ? port_data_take : port_data_stay;
+    for (int i = 0; i < 2; i++) begin
+      if (load[i]) begin
+        slot_q[i] <= fifo_head;
+      end
+    end
   end
 
-  logic skid_clk;
-
-  tm_clock_gate u_skid_gate (
-    .clk         (clk),
-    .enable      (fifo_pop & port_valid_q),
-    .test_enable (scan_en),
-    .gated_clk   (skid_clk)
-  );
-
-  always_ff @(posedge skid_clk) begin
-    skid_data_q <= fifo_head;
-  end
-
-  assign result_data = port_data_q;
+  assign result_data = read_slot_q ? slot_q[1] : slot_q[0];
 
   // port_rst_n is asserted asynchronously, so no result is offered while the
   // core is in reset, even before the next clock edge
-  assign result_valid = port_valid_q & port_rst_n;
+  assign result_valid = out_valid_q & port_rst_n;
 
 endmodule

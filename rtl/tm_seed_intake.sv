@@ -81,24 +81,22 @@ module tm_seed_intake
   logic               held_stop;
   logic               stop_next;
 
-  // The stop point is judged on the stream state alone, which holds the last
-  // accepted beat. While a stop is requested, ready drops for one cycle
-  // after every accepted beat, so that the state has taken the beat before
-  // the next one can come: the port then never takes a beat past the stop
-  // point that the old per-beat lookup would have refused, and only
-  // seed_valid reaches ready_q from the port (run 10: seed_event through the
-  // lookup to ready_q missed setup by 76 ps at the slow corner).
+  // The stream state follows the port register, not the port, and the stop
+  // point is judged on the state that includes the registered beat. While a
+  // stop is requested, ready is low in every cycle after one in which it was
+  // high, so each beat is judged before the next can come (run 10:
+  // seed_event through the per-beat stop lookup into ready_q missed setup by
+  // 76 ps at the slow corner).
   always_comb begin
-    started_next = started_q;
+    started_next = started_q | beat_valid_q;
     open_next    = open_q;
     event_next   = event_q;
-    if (accept) begin
-      started_next = 1'b1;
-      open_next    = ~(seed_last | seed_empty);
-      event_next   = seed_event;
+    if (beat_valid_q) begin
+      open_next  = ~(beat_q[BEAT_W-1] | beat_q[BEAT_W-2]);
+      event_next = beat_q[SEED_W +: EVENT_W];
     end
-    held_distance = event_q - stop_event;
-    held_stop     = started_q & ((held_distance == '0) ? ~open_q : (held_distance <= 4'd8));
+    held_distance = event_next - stop_event;
+    held_stop     = started_next & ((held_distance == '0) ? ~open_next : (held_distance <= 4'd8));
     stop_next     = stop_after_event & held_stop;
   end
 
@@ -116,8 +114,10 @@ module tm_seed_intake
     end
   end
 
-  assign stream_started = started_q;
-  assign stream_event   = event_q;
+  // Dispatch reads the stream state as it will be after this edge, which is
+  // where the port itself stood before the state followed the register.
+  assign stream_started = started_next;
+  assign stream_event   = event_next;
 
   // --------------------------------------------------------------------------
   // FIFO
@@ -151,8 +151,11 @@ module tm_seed_intake
     assign entry[i] = entry_q;
   end
 
-  // A seed taken now lands in the FIFO two edges later, so ready stays high
-  // only while both the registered seed and a new one fit.
+  // Ready reads no port. A seed can be taken in any cycle in which ready is
+  // high, and it lands in the FIFO two edges later, so ready stays high only
+  // while such a seed and one more fit (run 11: seed_valid and
+  // seed_empty through the accept term into ready_q and the stream state
+  // missed setup at the slow corner).
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_ptr_q <= '0;
@@ -163,8 +166,8 @@ module tm_seed_intake
       write_ptr_q <= write_ptr_q + 2'(beat_valid_q);
       read_ptr_q  <= read_ptr_q + 2'(take);
       fill_q      <= fill_next;
-      ready_q     <= (fill_next + 3'(accept) < 3'(DEPTH)) & ~stop_next & ~block &
-                     ~(stop_after_event & accept);
+      ready_q     <= (fill_next + 3'(ready_q) < 3'(DEPTH)) & ~stop_next & ~block &
+                     ~(stop_after_event & ready_q);
     end
   end
 
