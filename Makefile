@@ -298,20 +298,7 @@ $(CORE)/views/tm_core_%.lib: $(CORE)/views/inputs
 # Hand-off views of both levels
 # ----------------------------------------------------------------------------
 
-# GDS, LEF, Liberty at each corner, netlist, SPEF, constraints and scan
-# definitions of each level, gathered in one folder a level
-HANDOFF = $(BUILD)/handoff
-
-handoff: gds-tile views-tile gds-core views-core
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/tm_tile $(HANDOFF)/tm_core
-	for level in tm_tile tm_core; do \
-	  cp $(BUILD)/$$level/final/$$level.gds $(BUILD)/$$level/final/$$level.v $(BUILD)/$$level/final/$$level.spef \
-	    $(BUILD)/$$level/views/$$level.lef $(BUILD)/$$level/views/$${level}_SS.lib \
-	    $(BUILD)/$$level/views/$${level}_TT.lib $(BUILD)/$$level/views/$${level}_FF.lib \
-	    $(BUILD)/$$level/place/$$level.scandef constraints/$$level.sdc $(HANDOFF)/$$level/ || exit 1; \
-	done
-	ls -l $(HANDOFF)/*
+include mk/handoff.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off
