@@ -264,12 +264,20 @@ $(CORE)/route/inputs: $(CORE)/cts/tm_core.def $(TILE_TIMING) flow/route.tcl $(LA
 $(CORE)/route/tm_core.def: $(CORE)/route/inputs
 	$(CORE_LAYOUT) IN_DB=$(CORE)/cts/tm_core.odb $(PNR) $(PNR_LOG) $(@D)/route.log flow/route.tcl
 
-# The last setup misses are mended by threshold swaps on the routed database
-$(CORE)/final/inputs: $(CORE)/route/tm_core.def $(TILE_TIMING) flow/eco.tcl $(LAYOUT_FLOW) $(CORE_SDC) FORCE
-	$(call stamp,$(filter-out FORCE,$^) $(FLOW_COMMON),$(CORE_LAYOUT) $(PNR))
+# The last setup misses are mended by threshold swaps on the routed
+# database. Hold misses on the extracted wires are then mended by buffers,
+# to a margin that covers the flow's extraction against sign-off's (run 12:
+# up to 6 ps kinder), in a session of its own that rewrites the final
+# database only where an end misses.
+ECO_HOLD = ECO_HOLD_MARGIN=6
+
+$(CORE)/final/inputs: $(CORE)/route/tm_core.def $(TILE_TIMING) flow/eco.tcl flow/eco_hold.tcl $(LAYOUT_FLOW) \
+  $(CORE_SDC) FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(FLOW_COMMON),$(CORE_LAYOUT) $(ECO_HOLD) $(PNR))
 
 $(CORE)/final/tm_core.def: $(CORE)/final/inputs
 	$(CORE_LAYOUT) IN_DB=$(CORE)/route/tm_core.odb $(PNR) $(PNR_LOG) $(@D)/eco.log flow/eco.tcl
+	$(CORE_LAYOUT) $(ECO_HOLD) IN_DB=$(CORE)/final/tm_core.odb $(PNR) $(PNR_LOG) $(@D)/eco_hold.log flow/eco_hold.tcl
 
 $(CORE)/final/tm_core.gds: $(CORE)/final/tm_core.def $(TILE)/final/tm_tile.gds flow/def2gds.py
 	$(call stream,$<,$(TILE)/views/tm_tile.lef $(SRAM_LEF),$(TILE)/final/tm_tile.gds)
