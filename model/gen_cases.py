@@ -911,6 +911,114 @@ def make_events(seed=37):
     return frames, seeds_out, hits_out, 0
 
 
+# ---------------------------------------------------------------- layers at the hit limit
+
+def aimed_particle(rng, top, layer, target):
+    """A particle that crosses the layer near x = target."""
+    origin = vertex(rng)
+    dz = top[tm.REG_ZL + layer] - origin[2]
+    return Particle((target - origin[0]) / (4 * dz), rng.uniform(-0.2, 0.2),
+                    rng.uniform(10.0, 40.0), rng.choice([-1, 1]), origin)
+
+
+def sized_beats(layer, xs, sizes):
+    """Beats of one layer in x order, holding sizes[i] hits (4 where none is given)."""
+    xs = sorted(xs)
+    beats = []
+    pos = 0
+    while pos < len(xs):
+        take = sizes[len(beats)] if len(beats) < len(sizes) else 4
+        beats.append(tm.beat_data([tm.hit_word(x, layer) for x in xs[pos:pos + take]]
+                                  + [None] * (4 - len(xs[pos:pos + take]))))
+        pos += take
+    return beats
+
+
+def full_layer_beats(rng, number, per_layer, sizes):
+    """Interleaved beats of an event whose layer 0 is packed by sizes."""
+    queues = [sized_beats(layer, per_layer[layer], sizes if layer == 0 else []) for layer in range(tm.LAYERS)]
+    beats = []
+    while any(queues):
+        layer = rng.choice([index for index, queue in enumerate(queues) if queue])
+        beats.append(tm.HitBeat(queues[layer].pop(0), number))
+    beats[-1].last = True
+    return beats
+
+
+def make_full_layer(seed=41):
+    """Layer 0 past the 1,024-hit limit and layer 3 exactly at it, with seeds at both ends."""
+    rng = random.Random(seed)
+    windows = workload_windows(GEOMETRY_Z, 18, 3.0)
+    frames = config_frames(GEOMETRY_Z, windows, layer_constants(GEOMETRY_Z))
+    registers = tm.Registers()
+    for word in frames:
+        registers.frame(word)
+    top = registers.top_active
+
+    # Layer-0 targets: the lowest word, the last stored word, above every stored hit
+    # (where the hits beyond the limit lie), and above every hit of layer 3
+    bottom = aimed_particle(rng, top, 0, -27000)
+    last_word = aimed_particle(rng, top, 0, 300)
+    above = aimed_particle(rng, top, 0, 8500)
+    above_layer3 = aimed_particle(rng, top, 3, 20000)
+    particles = [bottom, last_word, above, above_layer3]
+    seeds = [particle.seed(rng, 0x300 + index, rng.randint(6500, 7500)) for index, particle in enumerate(particles)]
+
+    per_layer = [[] for _ in range(tm.LAYERS)]
+    for particle in particles:
+        for layer in range(tm.LAYERS):
+            if particle is above_layer3 and layer in (0, 3):
+                continue
+            per_layer[layer].append(particle.measure(rng, top[tm.REG_ZL + layer], layer))
+    x_bottom = per_layer[0][0]
+    x_last = per_layer[0][1]
+    x_above = per_layer[0][2]
+    per_layer[0] += [tm.sat16(x_bottom + rng.randint(-60, 60)) for _ in range(2)]
+    per_layer[0] += [tm.sat16(x_last + rng.randint(-60, 60)) for _ in range(3)]
+    per_layer[0] += [rng.randint(-25000, -3000) for _ in range(tm.MAX_HITS + 1 - len(per_layer[0]))]
+    per_layer[0] += [tm.sat16(x_above + rng.randint(-150, 150)) for _ in range(15)]
+    per_layer[3] += [rng.randint(-25000, -5000) for _ in range(tm.MAX_HITS - len(per_layer[3]))]
+
+    # A first beat of three hits puts the limit inside a beat
+    hits_out = full_layer_beats(rng, 0, per_layer, [3])
+    seeds_out = seed_beats(0, seeds)
+
+    tag = 0x310
+    for number in (1, 2):
+        made, layers = simple_event(rng, top, tag, 3)
+        tag += len(made)
+        hits_out += event_beats(rng, number, layers)
+        seeds_out += seed_beats(number, made)
+    return frames, seeds_out, hits_out, 0
+
+
+def full_layer_coverage(case, hits):
+    """Situations at the hit limit that the full_layer case must contain."""
+    offered = []
+    ends = set()
+    for beat in hits:
+        slots = [hit for hit in tm.beat_slots(beat.data) if tm.hit_valid(hit)]
+        if beat.event == 0 and slots and tm.hit_layer(slots[0]) == 0:
+            offered += [tm.hit_x(hit) for hit in slots]
+            ends.add(len(offered))
+    dropped = offered[tm.MAX_HITS:]
+    event = case.hit_events[0]
+    tracks = [track for track in case.tracks if track.result.event == 0]
+    return {
+        "layer-0 hits offered and stored": (len(offered), event.count(0)),
+        "layer-3 hits stored": event.count(3),
+        "found with its layer-0 hit in word 0":
+            sum(t.result.found and t.plans[0].start_word == 0 for t in tracks),
+        "found loading the last stored word":
+            sum(t.result.found and t.plans[0].start_word == 255 for t in tracks),
+        "layer-0 start of 1,024 with dropped hits in the window":
+            sum(t.plans[0].start == tm.MAX_HITS and not t.result.overflow
+                and any(t.windows[0].lo <= x <= t.windows[0].hi for x in dropped) for t in tracks),
+        "layer-3 start of 1,024": sum(t.plans[3].start == tm.MAX_HITS and not t.result.overflow for t in tracks),
+        "limit inside a beat": tm.MAX_HITS not in ends,
+    }
+
+
 # ---------------------------------------------------------------- smoke case
 
 def make_small(seed=5):
@@ -1064,6 +1172,7 @@ MAKERS = {
     "mixed": make_mixed,
     "events": make_events,
     "corners": make_corners,
+    "full_layer": make_full_layer,
 }
 
 
@@ -1103,6 +1212,14 @@ def main():
                               > max(tm.sector(tm.hit_x(hit)) for hit in buffer_event(case, track).hits[0])
                               for track in case.tracks),
                     "a window above every hit of a full layer")
+        if name == "full_layer":
+            coverage = full_layer_coverage(case, hits)
+            for key, value in coverage.items():
+                print(f"{'':9s} {key}: {value}")
+            require(name, coverage["layer-0 hits offered and stored"] == (1040, tm.MAX_HITS), "1,040 hits offered")
+            require(name, coverage["layer-3 hits stored"] == tm.MAX_HITS, "a layer of exactly 1,024 hits")
+            require(name, all(value for key, value in coverage.items() if key.startswith(("found", "layer-", "limit"))),
+                    "every situation at the limit")
         if name == "corners":
             coverage = corner_coverage(case, frames, seeds)
             for key, value in coverage.items():

@@ -352,6 +352,7 @@ module tm_core_tb;
 
   // Stream drivers: each offers beats begin..end-1 of the case in order
   bit          seed_run;
+  int          seed_first;
   int          seed_next;
   int          seed_end;
   bit          seed_held;
@@ -423,6 +424,7 @@ module tm_core_tb;
   task automatic start_range(input logic [15:0] flip, input int seed_begin, input int seed_stop,
                              input int hit_begin, input int hit_stop);
     tag_flip        = flip;
+    seed_first      = seed_begin;
     seed_next       = seed_begin;
     seed_end        = seed_stop;
     hit_next        = hit_begin;
@@ -450,6 +452,19 @@ module tm_core_tb;
 
   task automatic start_pass(input logic [15:0] flip);
     start_range(flip, 0, n_seeds, 0, n_hits);
+  endtask
+
+  // Lets the running pass go on to later beats, with its scoreboard kept
+  task automatic extend_range(input int seed_stop, input int hit_stop);
+    for (int i = seed_end; i < seed_stop; i++) begin
+      seed_taken[i] = 1'b0;
+      result_got[i] = 1'b0;
+      if (result_of_seed[i] >= 0) begin
+        results_due++;
+      end
+    end
+    seed_end = seed_stop;
+    hit_end  = hit_stop;
   endtask
 
   // Results still owed when a core reset strikes are lost by definition
@@ -1295,6 +1310,20 @@ module tm_core_tb;
     ready_mode = READY_ALWAYS;
     check_status_registers();
     hit_overflow_event();
+    full_layer_case();
+  endtask
+
+  // Layer 0 offered 1,040 hits and layer 3 exactly 1,024, with seeds whose
+  // windows start at hit 1,024 of either layer, hold the dropped hits, load
+  // the last stored word or find their layer-0 hit in word 0
+  task automatic full_layer_case();
+    logic [15:0] status;
+    status = (expected_errors() > 0) ? 16'h0006 : 16'h0004;
+    load_case("full_layer");
+    configure();
+    start_pass(16'h0000);
+    finish_pass("full_layer");
+    u_ring.read_check(NODE_TOP, REG_STATUS, status, "status register after the full_layer case");
   endtask
 
   // An event of 1,040 layer-0 hits closed by an empty seed beat. The hits
@@ -1377,9 +1406,11 @@ module tm_core_tb;
   // tile as a hit at x = 0 would give them one. With no far layer (-1) every
   // seed finds the straight track.
   function automatic void add_pairless_event(input logic [3:0] number, input int far_layer, input int seeds,
-                                             input logic [15:0] first_tag, input bit close = 1'b1);
+                                             input logic [15:0] first_tag, input bit close = 1'b1,
+                                             input bit hit_close = 1'b1);
     for (int layer = 0; layer < 4; layer++) begin
-      add_hit_beat(number, layer == 3, {96'h0, hit_slot(2'(layer), (layer == far_layer) ? 16'd30000 : 16'd0)});
+      add_hit_beat(number, hit_close && layer == 3,
+                   {96'h0, hit_slot(2'(layer), (layer == far_layer) ? 16'd30000 : 16'd0)});
     end
     for (int i = 0; i < seeds; i++) begin
       add_seed_beat(number, close && i == seeds - 1, 1'b0, first_tag + 16'(i), 1'b0, far_layer < 0);
@@ -1793,6 +1824,123 @@ module tm_core_tb;
     stop_traffic_loop();
     u_ring.wait_idle(20000.0);
     commit_behind_seed();
+    commit_at_number_change();
+  endtask
+
+  // Seed and hit beats of the seed event with the given ordinal
+  function automatic void event_range(input int ordinal, output int seed_begin, output int seed_stop,
+                                      output int hit_begin, output int hit_stop);
+    int number;
+    seed_begin = -1;
+    seed_stop  = -1;
+    for (int i = 0; i < n_seeds; i++) begin
+      if (seed_ordinal[i] == ordinal) begin
+        if (seed_begin < 0) seed_begin = i;
+        seed_stop = i + 1;
+      end
+    end
+    hit_begin = -1;
+    hit_stop  = -1;
+    number    = 0;
+    for (int i = 0; i < n_hits; i++) begin
+      if (i > 0 && case_hits[i][131:128] != case_hits[i - 1][131:128] && !case_hits[i - 1][132]) begin
+        number++;
+      end
+      if (number == ordinal) begin
+        if (hit_begin < 0) hit_begin = i;
+        hit_stop = i + 1;
+      end
+      if (case_hits[i][132]) begin
+        number++;
+      end
+    end
+  endfunction
+
+  // An event whose last seed has no seed_last closes only when the first
+  // seed of the next event is taken. A commit held over that boundary must
+  // apply to the whole next event, the seed that closed the event included.
+  // kq 0 in the shadows gives every found track q/p 0 and charge 0, so the
+  // next event's results are known exactly.
+  task automatic commit_at_number_change();
+    int          ordinal;
+    int          seed_begin;
+    int          seed_stop;
+    int          hit_begin;
+    int          hit_stop;
+    int          next_begin;
+    int          next_stop;
+    int          next_hit_begin;
+    int          next_hit_stop;
+    int          id;
+    int          changed;
+    logic        closing;
+    logic [31:0] word;
+    logic [63:0] want;
+    logic [63:0] saved [$];
+
+    // An event followed by one whose first seed is found with q/p other than 0
+    ordinal = -1;
+    for (int e = 0; e + 1 <= seed_ordinal[n_seeds - 1] && ordinal < 0; e++) begin
+      event_range(e + 1, next_begin, next_stop, next_hit_begin, next_hit_stop);
+      if (result_of_seed[next_begin] >= 0) begin
+        want = case_expected[result_of_seed[next_begin]];
+        if (want[16] && want[35:20] != 16'd0) begin
+          ordinal = e;
+        end
+      end
+    end
+    if (ordinal < 0) begin
+      fatal("commit at an event number change: no event is followed by a found seed with q/p other than 0");
+    end
+    event_range(ordinal, seed_begin, seed_stop, hit_begin, hit_stop);
+    closing = case_seeds[seed_stop - 1][100];
+    case_seeds[seed_stop - 1][100] = 1'b0;
+
+    // Results of the next event on the new tables
+    changed = 0;
+    for (int i = next_begin; i < next_stop; i++) begin
+      want = (result_of_seed[i] >= 0) ? case_expected[result_of_seed[i]] : '0;
+      saved.push_back(want);
+      if (want[16] && want[35:20] != 16'd0) begin
+        want[35:20] = 16'd0;
+        want[18]    = 1'b0;
+        case_expected[result_of_seed[i]] = want;
+        changed++;
+      end
+    end
+
+    void'(u_ring.send(frame(OP_WRITE, NODE_ALL, REG_KQ, 16'h0000)));
+    u_ring.wait_idle(20000.0);
+
+    // The event's seeds and both events' hits, then the commit, which must
+    // wait while the event is open
+    start_range(16'h0000, seed_begin, seed_stop, hit_begin, next_hit_stop);
+    while (seed_next != seed_end) begin
+      @(core_sample);
+    end
+    id = u_ring.send(frame(OP_COMMIT, NODE_TOP, 8'h00, 16'h0000));
+    core_cycles(OPEN_EVENT_CYCLES);
+    if (u_ring.returned.exists(id)) begin
+      fail("commit at an event number change: the commit came back while the event had no closing seed");
+    end
+
+    // The next event's first seed closes the event
+    extend_range(next_stop, next_hit_stop);
+    u_ring.wait_returned(id, 50000.0, word);
+    finish_pass("commit at an event number change");
+    $display("%0.3f ns: commit at an event number change: %0d of %0d results of the next event changed by the commit",
+             $realtime, changed, next_stop - next_begin);
+
+    // Tables and case as before
+    void'(u_ring.send(frame(OP_WRITE, NODE_ALL, REG_KQ, config_value(4'd1, REG_KQ))));
+    void'(u_ring.send(frame(OP_COMMIT, NODE_TOP, 8'h00, 16'h0000)));
+    u_ring.wait_idle(20000.0);
+    case_seeds[seed_stop - 1][100] = closing;
+    for (int i = next_begin; i < next_stop; i++) begin
+      if (result_of_seed[i] >= 0) begin
+        case_expected[result_of_seed[i]] = saved[i - next_begin];
+      end
+    end
   endtask
 
   // The seed stream stops inside an event, and the commit must stay at the
@@ -2001,6 +2149,8 @@ module tm_core_tb;
   logic [3:0] bist_newest;
   int         bist_quiet;
   int         bist_longest_quiet;
+  int         bist_seed_stop;
+  int         bist_hit_stop;
 
   function automatic void check_bist_window();
     bit seed_beyond;
@@ -2012,6 +2162,10 @@ module tm_core_tb;
         bist_quiet++;
         if (bist_quiet > bist_longest_quiet) begin
           bist_longest_quiet = bist_quiet;
+        end
+        if (bist_quiet == MARCH_CYCLES && bist_seed_stop < 0) begin
+          bist_seed_stop = seed_next;
+          bist_hit_stop  = hit_next;
         end
       end
       seed_beyond = seed_valid && seed_ready && event_ahead(bist_newest, seed_event) inside {[2:8]};
@@ -2048,6 +2202,8 @@ module tm_core_tb;
     hits_before  = hits_taken;
     bist_quiet   = 0;
     bist_longest_quiet = 0;
+    bist_seed_stop = -1;
+    bist_hit_stop  = -1;
     bist_window  = 1'b1;
     $display("cycle %0d: %s: BIST requested, newest event %0d (seeds at %0d, hits at %0d)", core_cycle,
              what, bist_newest, seed_event_taken, hit_event_taken);
@@ -2058,10 +2214,18 @@ module tm_core_tb;
       fail($sformatf("%s: the ports were never quiet for a whole March C- run, %0d cycles at most",
                      what, bist_longest_quiet));
     end
+
+    // No seed event may have beats on both sides of the run
+    if (bist_seed_stop > seed_first && bist_seed_stop < seed_end &&
+        beat_event(bist_seed_stop) == beat_event(bist_seed_stop - 1) &&
+        !beat_last(bist_seed_stop - 1) && !beat_empty(bist_seed_stop - 1)) begin
+      fail($sformatf("%s: seed beats %0d and %0d of event %0d were taken on either side of the BIST run",
+                     what, bist_seed_stop - 1, bist_seed_stop, beat_event(bist_seed_stop)));
+    end
     u_tap.load_ir(IR_BIST_CTRL);
-    $display("%0.3f ns: %s: BIST done, %0d seed and %0d hit beats taken after the request, ports quiet for %0d cycles, %0d results so far",
+    $display("%0.3f ns: %s: BIST done, %0d seed and %0d hit beats taken after the request, ports quiet for %0d cycles from seed beat %0d and hit beat %0d, %0d results so far",
              $realtime, what, seeds_taken - seeds_before, hits_taken - hits_before, bist_longest_quiet,
-             results_got);
+             bist_seed_stop, bist_hit_stop, results_got);
   endtask
 
   task automatic run_bist_midstream();
@@ -2119,6 +2283,83 @@ module tm_core_tb;
       #0.29;
       pulse_core_reset($sformatf("core_rst_n after a BIST stop at event %0d", open_event));
     end
+  endtask
+
+  // Events closed only by a changed event number on both streams. The
+  // closing flags are dropped from every event but the last of the case. A
+  // missing flag is no error, so the expected results stand.
+  task automatic drop_closing_flags();
+    for (int i = 0; i + 1 < n_seeds; i++) begin
+      if (beat_last(i) && beat_event(i + 1) != beat_event(i)) begin
+        case_seeds[i][100] = 1'b0;
+      end
+    end
+    for (int i = 0; i + 1 < n_hits; i++) begin
+      if (case_hits[i][132] && case_hits[i + 1][131:128] != case_hits[i][131:128]) begin
+        case_hits[i][132] = 1'b0;
+      end
+    end
+  endtask
+
+  // BIST in mid-stream where an event closes only when the next event's
+  // first beat arrives. That beat must wait at the port through the run and
+  // then open its event, so no seed is lost or answered with an error.
+  task automatic run_bist_midstream_nolast();
+    power_on();
+    load_case("workload");
+    drop_closing_flags();
+    configure();
+    ready_mode      = READY_RANDOM;
+    ready_stall_pct = 40;
+    bist_window     = 1'b0;
+    u_tap.load_ir(IR_BIST_CTRL);
+    start_pass(16'h0000);
+    wait_results(80);
+    bist_in_stream("BIST after 80 results, no closing flags");
+    finish_pass("workload without closing flags around a BIST run");
+
+    start_pass(pick_tag_flip());
+    wait_results(5);
+    bist_in_stream("BIST early in the second pass, no closing flags");
+    finish_pass("workload without closing flags around a second BIST run");
+    ready_mode = READY_ALWAYS;
+    stop_at_number_change(4'd8, 1'b0, 1'b1);
+    stop_at_number_change(4'd10, 1'b1, 1'b0);
+    stop_at_number_change(4'd12, 1'b0, 1'b0);
+    stop_at_number_change(4'd15, 1'b0, 1'b0);
+  endtask
+
+  // Every beat of an event, with its closing flags as given, then a BIST
+  // request, then a three-seed event that closes it. Each seed finds the
+  // straight track.
+  task automatic stop_at_number_change(input logic [3:0] number, input bit seed_close, input bit hit_close);
+    int seed_begin;
+    int hit_begin;
+    int seed_split;
+    int hit_split;
+    string what;
+    what       = $sformatf("BIST stop in event %0d, seed_last %0b, hit_last %0b", number, seed_close, hit_close);
+    seed_begin = n_seeds;
+    hit_begin  = n_hits;
+    add_pairless_event(number, -1, 2, 16'hC000 + 16'(16 * number), seed_close, hit_close);
+    seed_split = n_seeds;
+    hit_split  = n_hits;
+    add_pairless_event(number + 4'd1, -1, 3, 16'hC008 + 16'(16 * number));
+    start_range(16'h0000, seed_begin, seed_split, hit_begin, hit_split);
+    while (seed_next != seed_end || hit_next != hit_end) begin
+      @(core_sample);
+    end
+    fork
+      bist_in_stream(what);
+      begin
+        while (!bist_window) begin
+          @(core_sample);
+        end
+        core_cycles(60);
+        extend_range(n_seeds, n_hits);
+      end
+    join
+    finish_pass(what);
   endtask
 
   // ==========================================================================
@@ -2316,6 +2557,8 @@ module tm_core_tb;
     bist_window  = 1'b0;
     bist_quiet   = 0;
     bist_longest_quiet = 0;
+    bist_seed_stop = -1;
+    bist_hit_stop  = -1;
     stop_shift   = 1'b0;
 
     core_phase = 0.1234;
@@ -2335,19 +2578,20 @@ module tm_core_tb;
     join_none
 
     case (test_name)
-      "workload":       run_workload();
-      "mixed":          run_mixed();
-      "events":         run_events();
-      "reset_core":     run_reset_core();
-      "reset_ring":     run_reset_ring();
-      "reset_tap":      run_reset_tap();
-      "reset_all":      run_reset_all();
-      "random_start":   run_random_start();
-      "commit":         run_commit();
-      "tap":            run_tap();
-      "bist_midstream": run_bist_midstream();
-      "bist_fault":     run_bist_fault();
-      default:          fail($sformatf("unknown run %s", test_name));
+      "workload":              run_workload();
+      "mixed":                 run_mixed();
+      "events":                run_events();
+      "reset_core":            run_reset_core();
+      "reset_ring":            run_reset_ring();
+      "reset_tap":             run_reset_tap();
+      "reset_all":             run_reset_all();
+      "random_start":          run_random_start();
+      "commit":                run_commit();
+      "tap":                   run_tap();
+      "bist_midstream":        run_bist_midstream();
+      "bist_midstream_nolast": run_bist_midstream_nolast();
+      "bist_fault":            run_bist_fault();
+      default:                 fail($sformatf("unknown run %s", test_name));
     endcase
     core_cycles(20);
     finish_run();
