@@ -8,6 +8,7 @@ include tools/sim.mk
 -include mk/targets.mk
 -include mk/flat.mk
 -include mk/gatesim.mk
+-include mk/scan.mk
 
 .DEFAULT_GOAL := all
 
@@ -334,51 +335,6 @@ signoff: layout handoff
 drc-classes:
 	python3 scripts/drc_classes.py $(BUILD)/signoff/tm_core $(CORE)/final/tm_core.def \
 	  $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(SRAM_LEF)
-
-# ----------------------------------------------------------------------------
-# Scan shift simulation of the final netlists
-# ----------------------------------------------------------------------------
-
-# Cell models come from the slow Liberty files; the clock gate (every size
-# and threshold through the smallest one's model) and the SRAM have models of
-# their own. The chains are the placement's scan definitions, which the later
-# stages keep. The top runs with the tile's final netlist.
-SCAN_MODELS = tb/tm_tb_pkg.sv tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeram_256x128.sv
-SCAN_FLUSH  = env THREADS=$(THREADS) python3 scripts/scan_flush.py
-
-scan-sim: $(TILE)/scan/flush.log $(CORE)/scan/flush.log
-
-$(TILE)/scan/flush.log: $(TILE)/final/tm_tile.def $(TILE)/place/tm_tile.scandef scripts/scan_flush.py $(SCAN_MODELS)
-	$(SCAN_FLUSH) $(@D) tm_tile $(TILE)/place/tm_tile.scandef $(TILE)/final/tm_tile.v \
-	  -- $(call corner_libs,SS) -- $(SCAN_MODELS) > $(@D).out 2>&1 || { tail -n 30 $(@D).out; exit 1; }
-	mv $(@D).out $@
-	tail -n 2 $@
-
-$(CORE)/scan/flush.log: $(CORE)/final/tm_core.def $(CORE)/place/tm_core.scandef $(TILE)/final/tm_tile.def \
-  scripts/scan_flush.py $(SCAN_MODELS)
-	$(SCAN_FLUSH) $(@D) tm_core $(CORE)/place/tm_core.scandef $(CORE)/final/tm_core.v $(TILE)/final/tm_tile.v \
-	  -- $(call corner_libs,SS) -- $(SCAN_MODELS) > $(@D).out 2>&1 || { tail -n 30 $(@D).out; exit 1; }
-	mv $(@D).out $@
-	tail -n 2 $@
-
-# The flush must fail on a copy of the tile's final netlist in which chain 2
-# skips its 101st flop, with mismatches on chain 2 alone
-SCAN_BAD = $(BUILD)/scan_bad
-
-scan-sim-bad: $(SCAN_BAD)/flush.log
-
-$(SCAN_BAD)/flush.log: $(TILE)/final/tm_tile.def $(TILE)/place/tm_tile.scandef scripts/scan_flush.py \
-  scripts/scan_bypass.py $(SCAN_MODELS)
-	mkdir -p $(@D)
-	python3 scripts/scan_bypass.py $(TILE)/place/tm_tile.scandef chain_2 100 $(TILE)/final/tm_tile.v $(@D)/tm_tile.v
-	if $(SCAN_FLUSH) $(@D) tm_tile $(TILE)/place/tm_tile.scandef $(@D)/tm_tile.v \
-	  -- $(call corner_libs,SS) -- $(SCAN_MODELS) > $(@D).out 2>&1; then \
-	  echo "the flush passed a chain with a bypassed flop"; exit 1; fi
-	grep -q '^mismatch: chain 2 ' $(@D).out || { tail -n 30 $(@D).out; exit 1; }
-	! grep '^mismatch: chain [^2] ' $(@D).out
-	grep -q '^scan flush: 6 chains, [0-9]* cycles, [1-9][0-9]* mismatches$$' $(@D).out || { tail -n 30 $(@D).out; exit 1; }
-	mv $(@D).out $@
-	grep '^scan flush' $@
 
 # ----------------------------------------------------------------------------
 # Pictures of the placed levels

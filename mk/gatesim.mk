@@ -2,7 +2,7 @@
 # gatesim.mk - four-state simulations of the final netlists
 # ============================================================================
 
-.PHONY: gatesim gatesim-reset gatesim-bist gatesim-bad gatesim-force
+.PHONY: gatesim gatesim-reset gatesim-bist gatesim-tap gatesim-bad gatesim-force
 
 GATESIM       = build/gatesim
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -19,13 +19,16 @@ GATESIM_CELLS          = $(GATESIM)/cells.v
 
 GATESIM_TIMEOUT ?= 1800
 
-gatesim: gatesim-reset gatesim-bist
+gatesim: gatesim-reset gatesim-bist gatesim-tap
 
 gatesim-reset: $(GATESIM)/reset_tile.log $(GATESIM)/reset_core.log
 
-gatesim-bist: $(GATESIM)/bist_clean.log $(GATESIM)/bist_one.log $(GATESIM)/bist_several.log
+gatesim-bist: $(GATESIM)/bist_clean.log $(GATESIM)/bist_one.log $(GATESIM)/bist_pair.log \
+  $(GATESIM)/bist_several.log $(GATESIM)/bist_address.log
 
-gatesim-bad: $(GATESIM)/bad/reset_tile.log $(GATESIM)/bad/bist_one.log
+gatesim-tap: $(GATESIM)/tap.log
+
+gatesim-bad: $(GATESIM)/bad/reset_tile.log $(GATESIM)/bad/bist_one.log $(GATESIM)/bad/bist_address.log
 
 # ----------------------------------------------------------------------------
 # Inputs
@@ -105,25 +108,46 @@ $(GATESIM)/reset_core.log: $(GATESIM_CELLS) $(GATESIM_TILE) $(GATESIM_CORE) $(GA
 # ----------------------------------------------------------------------------
 
 # SRAM n is {buffer, copy, layer}, and u_bank_b holds copy b div 4 of layer b mod 4.
-# The stuck-at-1 in SRAM 6 fails at the first read of 0 at its word. Of the
-# several, SRAM 13 and SRAM 15 fail in the same read of up(r0,w1) at word 44,
-# and SRAM 2 later, in up(r1,w0), so SRAM 13 is the first.
+# The stuck-at-1 in SRAM 6 fails at the first read of 0 at its word. The pair
+# case puts a stuck-at-1 in SRAM 11, the buffer-1 SRAM of bank 3, at word 17,
+# which a compare behind the ping-pong mux would miss. Of the several, SRAM 13
+# and SRAM 15 fail in the same read of up(r0,w1) at word 44, and SRAM 2 later,
+# in up(r1,w0), so SRAM 13 is the first. Address bit 6 of SRAM 9 stuck at 1
+# makes words 0 to 63 share rows with words 64 to 127, so the read of 0 at word
+# 64 in up(r0,w1) finds the 1 written at word 0.
 GATESIM_ONE_FAULT      = '+sram_fault=u_bank_6.g_sram[0]:200:5:1'
+GATESIM_PAIR_FAULT     = '+sram_fault=u_bank_3.g_sram[1]:17:64:1'
 GATESIM_SEVERAL_FAULTS = '+sram_fault=u_bank_5.g_sram[1]:44:77:1,u_bank_7.g_sram[1]:44:3:1,u_bank_2.g_sram[0]:17:120:0'
+GATESIM_ADDRESS_FAULT  = '+sram_address_fault=u_bank_1.g_sram[1]:6:1'
 
 $(GATESIM)/bist_clean.log:   GATESIM_PLUSARGS = +expect_fail=0
 $(GATESIM)/bist_one.log:     GATESIM_PLUSARGS = $(GATESIM_ONE_FAULT) +expect_fail=1 +expect_sram=6 +expect_address=200
+$(GATESIM)/bist_pair.log:    GATESIM_PLUSARGS = $(GATESIM_PAIR_FAULT) +expect_fail=1 +expect_sram=11 +expect_address=17
 $(GATESIM)/bist_several.log: GATESIM_PLUSARGS = $(GATESIM_SEVERAL_FAULTS) +expect_fail=1 +expect_sram=13 +expect_address=44
+$(GATESIM)/bist_address.log: GATESIM_PLUSARGS = $(GATESIM_ADDRESS_FAULT) +expect_fail=1 +expect_sram=9 +expect_address=64
 
 $(GATESIM)/bist_clean.log:   GATESIM_PASS = GATESIM PASS BIST clean
 $(GATESIM)/bist_one.log:     GATESIM_PASS = GATESIM PASS BIST fail at SRAM 6 address 200
+$(GATESIM)/bist_pair.log:    GATESIM_PASS = GATESIM PASS BIST fail at SRAM 11 address 17
 $(GATESIM)/bist_several.log: GATESIM_PASS = GATESIM PASS BIST fail at SRAM 13 address 44
+$(GATESIM)/bist_address.log: GATESIM_PASS = GATESIM PASS BIST fail at SRAM 9 address 64
 
-GATESIM_BIST_FILES = $(GATESIM_BENCH_FILES) $(GATESIM_TILE) $(GATESIM_CORE) tb/gate/tm_gate_bist_tb.sv
+GATESIM_BIST_FILES = $(GATESIM_BENCH_FILES) tb/gate/tm_gate_pkg.sv tb/gate/tm_gate_sram_monitor.sv \
+  $(GATESIM_TILE) $(GATESIM_CORE) tb/gate/tm_gate_bist_tb.sv
 
 $(GATESIM)/bist_%.log: $(GATESIM_CELLS) $(GATESIM_BIST_FILES)
 	$(call gatesim_sim,tm_gate_bist_tb,$(GATESIM_BIST_FILES))
 	$(call gatesim_verdict,$(GATESIM_PASS))
+
+# ----------------------------------------------------------------------------
+# TAP instructions, SCAN_MODE entry and exit
+# ----------------------------------------------------------------------------
+
+GATESIM_TAP_FILES = $(GATESIM_BENCH_FILES) $(GATESIM_TILE) $(GATESIM_CORE) tb/gate/tm_gate_tap_tb.sv
+
+$(GATESIM)/tap.log: $(GATESIM_CELLS) $(GATESIM_TAP_FILES)
+	$(call gatesim_sim,tm_gate_tap_tb,$(GATESIM_TAP_FILES))
+	$(call gatesim_verdict,GATESIM PASS TAP)
 
 # ----------------------------------------------------------------------------
 # Bad cases: each check must fail on them
@@ -144,3 +168,10 @@ $(GATESIM)/bad/bist_one.log: GATESIM_PLUSARGS = $(GATESIM_ONE_FAULT) +expect_fai
 $(GATESIM)/bad/bist_one.log: $(GATESIM_CELLS) $(GATESIM_BIST_FILES)
 	$(call gatesim_sim,tm_gate_bist_tb,$(GATESIM_BIST_FILES))
 	$(call gatesim_must_fail,GATESIM PASS BIST fail at SRAM 6 address 201,^GATESIM FAIL .* expected SRAM 6 address 201$$)
+
+# The address fault's run, expecting the word after the first aliased one
+$(GATESIM)/bad/bist_address.log: GATESIM_PLUSARGS = $(GATESIM_ADDRESS_FAULT) +expect_fail=1 +expect_sram=9 +expect_address=65
+
+$(GATESIM)/bad/bist_address.log: $(GATESIM_CELLS) $(GATESIM_BIST_FILES)
+	$(call gatesim_sim,tm_gate_bist_tb,$(GATESIM_BIST_FILES))
+	$(call gatesim_must_fail,GATESIM PASS BIST fail at SRAM 9 address 65,^GATESIM FAIL .* expected SRAM 9 address 65$$)

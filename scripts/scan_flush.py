@@ -14,10 +14,12 @@ first loads SCAN_MODE (0010) into its instruction register, so that test mode
 holds the synchronized resets inactive; core_rst_n and ring_rst_n stay high.
 
 make scan-sim runs it on the final netlists of both levels. make
-scan-sim-bad runs it on a copy of the tile's final netlist in which
+scan-sim-bad runs it on two copies of the tile's final netlist. In the first,
 scan_bypass.py moves the SI pin of chain_2's 102nd flop to the 101st flop's SI
 net: that copy failed with 33 mismatches, all on chain 2, from the first
-compared cycle on.
+compared cycle on. In the second, scan_swap.py swaps the outputs of chain_0
+and chain_1, which have the same length: that copy failed with 64
+mismatches, all on chains 0 and 1.
 """
 
 import os

@@ -35,6 +35,57 @@ module fakeram_256x128
     end
   end
 
+  // Stuck address bits of this instance, from
+  // +sram_address_fault=PATH:BIT:VALUE[,PATH:BIT:VALUE...]. Each entry that
+  // an instance takes also counts in sram_fault_matches.
+  int   address_fault_bit   [$];
+  logic address_fault_value [$];
+
+  initial begin
+    string text;
+    string here;
+    string fields [3];
+    int    field;
+    int    start;
+    here = $sformatf("%m");
+    if ($value$plusargs("sram_address_fault=%s", text)) begin
+      text  = {text, ","};
+      field = 0;
+      start = 0;
+      for (int i = 0; i < text.len(); i++) begin
+        if (text.getc(i) == ":" || text.getc(i) == ",") begin
+          if (field < 3) begin
+            fields[field] = text.substr(start, i - 1);
+          end
+          field++;
+          start = i + 1;
+        end
+        if (text.getc(i) == ",") begin
+          if (field != 3) begin
+            $display("BENCH FAIL +sram_address_fault entry does not read PATH:BIT:VALUE");
+          end else if (text_find(here, fields[0]) >= 0) begin
+            address_fault_bit.push_back(fields[1].atoi());
+            address_fault_value.push_back(1'(fields[2].atoi()));
+            sram_fault_matches++;
+          end
+          field = 0;
+        end
+      end
+    end
+  end
+
+  // Word that the decoder selects: the address with its stuck bits forced
+  function automatic logic [7:0] decoded(input logic [7:0] address);
+    logic [7:0] row;
+    row = address;
+    if (sram_faults_on) begin
+      foreach (address_fault_bit[i]) begin
+        row[address_fault_bit[i]] = address_fault_value[i];
+      end
+    end
+    return row;
+  endfunction
+
   function automatic logic [127:0] read_word(input logic [7:0] address);
     logic [127:0] word;
     word = mem[address];
@@ -52,9 +103,9 @@ module fakeram_256x128
   always @(posedge clk) begin
     if (ce_in) begin
       if (we_in) begin
-        mem[addr_in] <= wd_in;
+        mem[decoded(addr_in)] <= wd_in;
       end
-      rd_out <= read_word(addr_in);
+      rd_out <= read_word(decoded(addr_in));
     end else begin
       rd_out <= 'x;
     end
