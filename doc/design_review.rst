@@ -15,7 +15,10 @@ rounds. The first round worked through ordinary operation, error and mode change
 and the budgets (findings R1 to R12). The second round added six cases on loading,
 configuration, BIST and framing (findings C1 to C6). The changes that C1, C2 and C6
 made to the plan were then reviewed again from the specification and interface
-documents alone (findings D1 to D10). Each finding below gives the
+documents alone (findings D1 to D10). The registered port boundary that the
+top's timing asked for was reviewed from the interface document, the
+specification and the proposed change alone (findings P1 to P12). Each
+finding below gives the
 failing case, its severity, the fix now in the design and the testbench run or flow
 run that covers it. Runs named ``test=...`` are runs of the top-level testbench
 (``tb/README.rst``).
@@ -82,7 +85,9 @@ passing run yet.
        is not selected.
      - serious
      - A compare at each SRAM's read data into a fail flop per SRAM.
-     - BIST simulation on the final netlist with injected faults (open)
+     - gate-level BIST run ``bist_pair`` on the final netlists (a stuck bit in
+       one copy of a bank pair is reported at its SRAM and address), with
+       ``bist_one``, ``bist_several`` and ``bist_address``
    * - R8
      - A BIST started during traffic corrupts the event in flight.
      - serious
@@ -173,9 +178,11 @@ passing run yet.
      - serious
      - Counts are 11 bits. A start of 1,024 is returned as 1,023, which loads only
        words whose hits lie below the window, so the result is unchanged.
-     - ``test=events`` (an event of 1,040 hits in one layer: the count stops
-       at 1,024 and only the overflow status is judged, as the event has no
-       seeds); a load at a start of 1,024 is not run (open)
+     - ``test=events``: a layer of exactly 1,024 hits with a window above
+       every hit (a start of 1,024), and the full_layer case, with 1,040 hits
+       offered in layer 0 and exactly 1,024 in layer 3, seeds whose loads
+       start at hit 1,024 of either layer, load the last stored word or read
+       word 0, each result compared with the reference model
    * - D3
      - Event k+1 loads while event k is matched, so the rate condition is on the
        beats of k+1 against the seeds of k. Events of rising size stall the
@@ -198,14 +205,20 @@ passing run yet.
      - serious
      - The stop event is fixed when the request is taken. Holding the beat with
        the changed number at the port during a quiesce is not built yet.
-     - open: needs a ``test=bist_midstream`` variant with a dropped last flag
+     - open: ``test=bist_midstream_nolast`` (closing flags dropped, BIST
+       requested in mid-stream and in four open events) fails on the present
+       RTL, where the next event's first seed is taken and answered with an
+       event error. It is not in the sign-off list, which takes twelve runs
+       at most.
    * - D6
      - A commit pending when an event closes by a changed event number lets that
        next event's first seed through with the old tables.
      - minor
      - Already handled: the commit hold treats a seed whose event number differs
        from the open event as a boundary and holds it at the extrapolation input.
-     - no directed test yet (open)
+     - ``test=commit`` (kq committed while an event without ``seed_last`` is
+       open: the commit waits for the next event's first seed, and every
+       result of that event carries the new kq)
    * - D7
      - A commit cut short by a ring reset had no defined outcome.
      - serious
@@ -233,6 +246,81 @@ passing run yet.
      - The interface states them. BIST_CTRL gives a one-tck pulse, so a TAP reset
        never starts a run.
      - ``test=tap``, ``test=bist_midstream``
+   * - P1
+     - During a quiesce, hits that skip the stop event leave its seeds without a
+       closed hit event, so the tiles never drain and BIST never starts.
+     - serious
+     - Part of the D5 change, not built yet.
+     - open, with D5
+   * - P2
+     - A stream that closed the stop event before the stop point was fixed never
+       reports itself stopped, so the quiesce hangs with that sender idle.
+     - serious
+     - Part of the D5 change, not built yet. The present design judges the stop
+       point on the stream state, which holds the closed event.
+     - open, with D5; ``test=bist_midstream`` covers the present behaviour
+   * - P3
+     - A beat whose event number lies 9 to 15 after the stop event closes it and
+       opens a new one, so the stream keeps accepting.
+     - minor
+     - Part of the D5 change, not built yet.
+     - open, with D5
+   * - P4
+     - The hold register's next state was not given, so a held beat could be
+       overwritten.
+     - minor
+     - Part of the D5 change, not built yet. The built change holds no beat.
+     - open, with D5
+   * - P5
+     - A copy of the ready register could be merged with it by synthesis and
+       drive every hold-mux select.
+     - minor
+     - The built change has no hold mux and no ready copy.
+     - not applicable to the built change
+   * - P6
+     - Reset values of the result slots' pointers and flags were not stated, and
+       unequal pointers after reset would reorder results.
+     - minor
+     - All four reset to 0, and the FIFO pops exactly when a slot loads.
+     - ``test=reset_core``, ``test=random_start``; sequential equivalence of
+       the result port at a 2-bit result width
+   * - P7
+     - The commit's stop at a seed event boundary was not worked through for a
+       registered seed port.
+     - minor
+     - The commit acts where dispatch pops the seed FIFO, so seeds of the next
+       event wait in the FIFO until the commit is applied.
+     - ``test=commit``
+   * - P8
+     - Up to four hit beats of the next event are taken before ``hit_ready``
+       falls with both buffers in use.
+     - note
+     - Nothing is lost. The interface's statement holds after that lag.
+     - ``test=mixed``, ``test=workload``
+   * - P9
+     - Ready can be high for a cycle with no transfer at one entry short of full.
+     - note
+     - The interface now states it (section 1).
+     - every run with back-pressure; no run measures the rate
+   * - P10
+     - The closing beat written in place of a held one needs its hit valid bits
+       cleared and its own count.
+     - note
+     - Part of the D5 change, not built yet.
+     - open, with D5
+   * - P11
+     - The result read pointer drives 64 mux selects on the output path.
+     - note
+     - No copies were made. The routed top's output paths are judged by
+       sign-off's slack check.
+     - sign-off slack, run 12
+   * - P12
+     - A beat held with no event open is not described, and the change after
+       freeze needs a specification entry.
+     - note
+     - The specification's list of changes after the freeze has the entry. The
+       held beat is part of the D5 change.
+     - documents only
 
 3 Changes to the plan
 =====================
@@ -241,3 +329,28 @@ The fixes for C1, C2 and C6 change the plan. The loader now packs hits, the sect
 index holds hit numbers instead of word numbers, loads are 12 or 16 slots,
 and the ring ports gain the two first-byte flags. The fixes for C3 to C5 settle
 behaviour that the plan left open.
+
+4 Set-aside mutants
+===================
+
+The control draw of the sign-off mutants check set aside one mutant at each
+level in the stage control of ``tm_fit_lane``. At the top it inverts
+``~rst_n`` in ``lane_busy`` (lane 0 of tile 7), and in the tile it removes the
+reset of ``active``, ``valid`` and ``side``. Neither can change a port, so no
+run is added for them.
+
+``lane_busy`` only enables the lane's clock gate. With ``~rst_n`` inverted the
+lane clock runs whenever the tile is out of reset, and in reset only while a
+stage is active, where its first edge clears the stage control. The extra edges
+shift zeros through ``active`` and ``valid`` and reload the copies of the
+layer constants, which hold the committed values in both designs by the time a
+pair reaches them, because a commit is applied only with every tile empty.
+``valid`` is never set without ``active``, and ``side`` and the data stages are
+read only behind ``active`` or ``valid``, so the best-candidate select and the
+results see the same values. Without the reset, the stage control is emptied
+by the pipeline itself: the lane clock runs throughout reset and the pair
+enumerator holds ``in_active`` low, so the ten stages are empty after eleven
+of the 105 core_clk edges of the shortest core reset (70 ns).
+
+A copy of the RTL with each mutation applied to every lane of every tile passed
+all twelve runs of the testbench.
