@@ -32,14 +32,31 @@ if {$corner eq "SS"} {
 set file [open $::env(OUT_DIR)/${design}_$corner.lib]
 set text [read $file]
 close $file
-set period [get_property [get_clocks core_clk] period]
-set found [regexp -all -inline {timing_type : minimum_period;\s*rise_constraint\(scalar\) \{\s*values\("([0-9.]+)"} $text]
-if {[llength $found] / 2 != [regexp -all {minimum_period} $text]} {
-  error "the $corner view's minimum period is written in a form this check does not read"
-}
-foreach {- least} $found {
-  puts [format "view minimum period %.2f ps, clock period %.2f ps" $least $period]
-  if {$least > $period} {
-    error "the $corner view's minimum period of $least ps exceeds the clock period of $period ps"
+set periods [dict create]
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    dict set periods [get_full_name $source] [get_property $clock period]
   }
+}
+set starts [regexp -all -indices -inline {pin\("([^"]+)"\)} $text]
+set checked 0
+foreach {whole name} $starts {
+  set port [string range $text {*}$name]
+  set end [string first {pin("} $text [expr {[lindex $whole 1] + 1}]]
+  set body [string range $text [lindex $whole 1] [expr {$end < 0 ? "end" : $end - 1}]]
+  if {![regexp {timing_type : minimum_period;\s*rise_constraint\(scalar\) \{\s*values\("([0-9.]+)"} $body -> least]} {
+    continue
+  }
+  if {![dict exists $periods $port]} {
+    error "the $corner view gives $port a minimum period, but no clock enters there"
+  }
+  set period [dict get $periods $port]
+  puts [format "view minimum period at %s %.2f ps, clock period %.2f ps" $port $least $period]
+  if {$least > $period} {
+    error "the $corner view's minimum period of $least ps at $port exceeds the clock period of $period ps"
+  }
+  incr checked
+}
+if {$checked != [regexp -all {minimum_period} $text]} {
+  error "the $corner view's minimum period is written in a form this check does not read"
 }
