@@ -14,17 +14,17 @@ tm_core,setup_slack_ns,-0.030207
 tm_core,synth_cells,91076
 tm_core,timed_endpoints,207441
 tm_core,wire_length_um,1.72709e+06
-tm_tile,bench_cycles,862
+tm_tile,bench_cycles,863
 tm_tile,bench_tracks_per_mcycle,619113
-tm_tile,cell_area_um2,10595.6
+tm_tile,cell_area_um2,10492.7
 tm_tile,core_area_um2,15559.1
 tm_tile,die_area_um2,15830.8
 tm_tile,excepted_endpoints,36
 tm_tile,exceptions,3
-tm_tile,hold_slack_ns,0.003924
+tm_tile,hold_slack_ns,0.007243
 tm_tile,period_ns,0.66667
-tm_tile,power_mw,12.1614
-tm_tile,setup_slack_ns,0.003301
+tm_tile,power_mw,11.9132
+tm_tile,setup_slack_ns,0.011223
 tm_tile,synth_cells,60587
 tm_tile,timed_endpoints,92348
-tm_tile,wire_length_um,318520
+tm_tile,wire_length_um,308905
