@@ -141,7 +141,8 @@ ci-equivalence-%:
 # of this step, which signoff/pending may list
 ci-route-%:
 	$(call ci_step,route-$*,sh -c '$(MAKE) --no-print-directory build/$*/final/$*.def && \
-	  python3 scripts/route_result.py build/$*/route/route.log build/$*/final/eco.log build/$*/final/drc.rpt')
+	  python3 scripts/route_result.py build/$*/route/route.log build/$*/final/eco.log build/$*/final/drc.rpt \
+	  $(if $(filter tm_core,$*),build/$*/final/eco_hold.log)')
 
 ci-targets-tm_tile ci-targets-tm_core: ci-targets-%: ci-route-%
 	$(call ci_step,targets-$*,$(MAKE) --no-print-directory targets-$*)

@@ -12,17 +12,26 @@ def fail(message):
     sys.exit(1)
 
 
-if len(sys.argv) != 4:
-    fail("usage: route_result.py ROUTE_LOG ECO_LOG DRC_REPORT")
-route_path, log_path, drc_path = sys.argv[1:]
+if len(sys.argv) not in (4, 5):
+    fail("usage: route_result.py ROUTE_LOG ECO_LOG DRC_REPORT [HOLD_LOG]")
+route_path, log_path, drc_path = sys.argv[1:4]
 
 texts = {}
-for path in (route_path, log_path, drc_path):
+for path in sys.argv[1:]:
     try:
         texts[path] = open(path).read()
     except OSError as error:
         fail(f"cannot read {path}: {error}")
 route_text, text, drc_text = texts[route_path], texts[log_path], texts[drc_path]
+
+# The hold session after the ECO reports again only where it changed the
+# level; otherwise the ECO's report is the last
+if len(sys.argv) == 5:
+    hold_text = texts[sys.argv[4]]
+    if "---- routed, extracted" in hold_text:
+        log_path, text = sys.argv[4], hold_text
+    elif "hold met on the extracted wires" not in hold_text:
+        fail(f"{sys.argv[4]} neither reports the level nor says that hold was met")
 
 # The routed, extracted report after the ECO, the flow's last stage
 section = text.split("---- routed, extracted", 1)
