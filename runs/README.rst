@@ -46,6 +46,10 @@ Run    Level     Stage        WNS (ps)  TNS (ns)  Hold      Overflow  DRC    Are
 11     tm_core   sign-off     -30.2     -0.164    +0.16     -         1,354  -           11-port-paths-signoff
 11     tm_core   trial A      -110.7    -6.68     -4.6      -         -      -           11-port-paths-signoff
 11     tm_core   trial B      -0.1      -0.0001   +3.6      0         0      170,527     11-port-paths-signoff
+12     tm_tile   route, ECO   +3.3      0         +6.5      0         0      10,552      12-closure
+12     tm_tile   sign-off     +11.2     0         +7.2      -         0      10,493      12-closure
+12     tm_core   route, ECOs  +1.5      0         +6.0      0         0      170,687     12-closure
+12     tm_core   slack only   +2.5      0         +4.8      -         -      -           12-closure
 =====  ========  ===========  ========  ========  ========  ========  =====  ==========  =====================
 
 Area is the synthesized cell area, or the placed design area with the SRAMs and
