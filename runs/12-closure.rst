@@ -234,9 +234,34 @@ passed every slack item (84 of 84; the 85th was the stale pending row): setup
 +2.5 ps at SS and hold +4.8 ps at FF in every mode. It was stopped before
 clocks finished, to start the whole run.
 
-The top's whole run with ``--record`` was started on commit a6ba2f7 after
-the tile's; until its result is entered here, the top is not signed off in
-run 12.
+The top's whole run (``signoff run signoff/tm_core.toml -j 5 --record``,
+commit a6ba2f7, 2 h 14 min) ended in SIGNOFF OPEN: 28 checks passed, and
+the only failing item is the M4 line-end spacing at the SRAMs' pin edges,
+which the pending list gives as the kit's (1,376 markers in the 562 windows
+drawn; ``make drc-classes`` then found every one between a pin and a rail
+of one SRAM, none with a design wire in the gap). The top is therefore not
+signed off.
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed
+   PASS  bench        17 of 17 items passed
+   PASS  slack        84 of 84 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  clocks       44 of 44 items passed
+   OPEN  drc          3 of 4 items passed
+           fail rule/M4.S.2: 1376 of 'Min. horizontal spacing between M4 :
+           40nm' ... [open: tool: ...]
+   PASS  levels       1 of 1 items passed
+   PASS  goals        2 of 2 items passed
+   SIGNOFF OPEN tm_core (not signed off): 28 passed; open: drc
+
+Its figures (``runs/signoff.csv``): setup +2.5 ps, hold +4.8 ps, 93,175
+cells synthesized, 1,769,800 um of wire, 205.25 mW with the tiles' power,
+die 273,490 um2 against the goal of 281,000 um2. The drop at the workload's
+power is 0.99 % on VDD and 1.16 % on VSS against 1.7 %; in run 11 the tiles
+drew no current in the top's drop analysis, because the tile's own run was
+missing, and this run's drop includes them.
 
 11 The project's own checks
 ===========================
@@ -252,14 +277,16 @@ gatesim                 reset of both levels; BIST clean (2,560 accesses   fails
                         bank pair, several SRAMs, stuck address bit; TAP
 scan lengths            tile 6 chains of 1,928/1,929, top 48 of 2,420, no  fails
                         difference from the scan definitions
-scan flush              tile passes; the top's flush was stopped to keep   -
-                        memory for the top's sign-off (section 12)
+scan flush              tile passes; the top's: see below                   fails
 flat timing             pass, every mode and corner (section 7)            fails
 targets, tile           scan-only wire 4.95 % FAIL, hold buffers 3.90 %,   -
                         utilization 67.4 %
 targets, top            scan-only wire 4.74 % FAIL, hold buffers 7.49 %    -
                         FAIL, channels 11.99 um
 IR at 1.25 x, tile      VDD + VSS 5.96 mV, 0.85 % against 3 %              fails
+IR at 1.25 x, top       VDD + VSS 18.87 mV, 2.70 % against 3 %; with the   fails
+                        tile's worst drop at the worst tile 2.69 %
+drc-classes             1,376 markers, all pin against rail of one SRAM    fails
 ======================  =================================================  ======
 
 The tile's drop maps at 1.25 times the workload power:
@@ -271,6 +298,16 @@ The tile's drop maps at 1.25 times the workload power:
 .. image:: img/tm_tile_VSS.png
    :width: 300
    :alt: VSS drop of tm_tile at 1.25 times the workload power
+
+The top's drop maps at 1.25 times the workload power (205.25 mW solved):
+
+.. image:: img/tm_core_VDD.png
+   :width: 400
+   :alt: VDD drop of tm_core at 1.25 times the workload power
+
+.. image:: img/tm_core_VSS.png
+   :width: 400
+   :alt: VSS drop of tm_core at 1.25 times the workload power
 
 12 Not done
 ===========

@@ -50,6 +50,7 @@ Run    Level     Stage        WNS (ps)  TNS (ns)  Hold      Overflow  DRC    Are
 12     tm_tile   sign-off     +11.2     0         +7.2      -         0      10,493      12-closure
 12     tm_core   route, ECOs  +1.5      0         +6.0      0         0      170,687     12-closure
 12     tm_core   slack only   +2.5      0         +4.8      -         -      -           12-closure
+12     tm_core   sign-off     +2.5      0         +4.8      -         1,376  -           12-closure
 =====  ========  ===========  ========  ========  ========  ========  =====  ==========  =====================
 
 Area is the synthesized cell area, or the placed design area with the SRAMs and
