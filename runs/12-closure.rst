@@ -287,7 +287,13 @@ IR at 1.25 x, tile      VDD + VSS 5.96 mV, 0.85 % against 3 %              fails
 IR at 1.25 x, top       VDD + VSS 18.87 mV, 2.70 % against 3 %; with the   fails
                         tile's worst drop at the worst tile 2.69 %
 drc-classes             1,376 markers, all pin against rail of one SRAM    fails
+hand-off views          ``make handoff HANDOFF_RUN=run-12``: 30 files of   fails
+                        both levels, manifest at commit 044841a, clean
+                        tree, ``manifest.py check`` 0 problems
 ======================  =================================================  ======
+
+The top's slow view gives a least period of 665.14 ps at core_clk, the
+tile's 663.24 ps, both under the period.
 
 The tile's drop maps at 1.25 times the workload power:
 
