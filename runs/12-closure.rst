@@ -277,7 +277,8 @@ gatesim                 reset of both levels; BIST clean (2,560 accesses   fails
                         bank pair, several SRAMs, stuck address bit; TAP
 scan lengths            tile 6 chains of 1,928/1,929, top 48 of 2,420, no  fails
                         difference from the scan definitions
-scan flush              tile passes; the top's: see below                   fails
+scan flush              tile 6 chains, top 48 chains of 2,420, pass;       fails
+                        bypassed flop 33 and swapped chains 64 mismatches
 flat timing             pass, every mode and corner (section 7)            fails
 targets, tile           scan-only wire 4.95 % FAIL, hold buffers 3.90 %,   -
                         utilization 67.4 %
@@ -291,6 +292,10 @@ hand-off views          ``make handoff HANDOFF_RUN=run-12``: 30 files of   fails
                         both levels, manifest at commit 044841a, clean
                         tree, ``manifest.py check`` 0 problems
 ======================  =================================================  ======
+
+In the last column, the check's bad case was seen failing in this run
+(gatesim, scan, flat timing) or when the check was written (IR, DRC classes,
+hand-off); a dash marks a check whose bad case was not run here.
 
 The top's slow view gives a least period of 665.14 ps at core_clk, the
 tile's 663.24 ps, both under the period.
