@@ -203,13 +203,16 @@ passing run yet.
        next event's first beat to close it, so a BIST quiesce either never ends
        or leaves a partial event.
      - serious
-     - The stop event is fixed when the request is taken. Holding the beat with
-       the changed number at the port during a quiesce is not built yet.
-     - open: ``test=bist_midstream_nolast`` (closing flags dropped, BIST
-       requested in mid-stream and in four open events) fails on the present
-       RTL, where the next event's first seed is taken and answered with an
-       event error. It is not in the sign-off list, which takes twelve runs
-       at most.
+     - The stop event is fixed when the request is taken. During the quiesce
+       each port takes only a beat that its port register showed while ready
+       was low. A beat with a changed number is not taken. It waits at the
+       port through the run, and a closing beat written to the FIFO closes the
+       open event in its place (specification, section 14.2).
+     - ``test=bist_midstream_nolast`` (closing flags dropped, BIST requested
+       in mid-stream and in four open events), ``test=bist_midstream`` (no
+       beat of the next event taken before the run), assertion
+       ``a_judged_beat`` in both ports. The nolast run is not in the sign-off
+       list, which takes twelve runs at most.
    * - D6
      - A commit pending when an event closes by a changed event number lets that
        next event's first seed through with the old tables.
@@ -250,27 +253,31 @@ passing run yet.
      - During a quiesce, hits that skip the stop event leave its seeds without a
        closed hit event, so the tiles never drain and BIST never starts.
      - serious
-     - Part of the D5 change, not built yet.
-     - open, with D5
+     - The hit stream counts as stopped once a beat waits at its port and all
+       that it has taken has drained. The stop event's seeds then find no hit
+       event and get event_error, as the waiting beat would have given them.
+     - no directed run yet
    * - P2
      - A stream that closed the stop event before the stop point was fixed never
        reports itself stopped, so the quiesce hangs with that sender idle.
      - serious
-     - Part of the D5 change, not built yet. The present design judges the stop
-       point on the stream state, which holds the closed event.
-     - open, with D5; ``test=bist_midstream`` covers the present behaviour
+     - Each port judges the stop point on its own stream state at the port
+       register, which keeps an event that was closed before the request.
+     - ``test=bist_midstream``
    * - P3
      - A beat whose event number lies 9 to 15 after the stop event closes it and
        opens a new one, so the stream keeps accepting.
      - minor
-     - Part of the D5 change, not built yet.
-     - open, with D5
+     - Any beat with another number while the stop event is open waits at the
+       port, whatever its distance.
+     - no directed run yet
    * - P4
      - The hold register's next state was not given, so a held beat could be
        overwritten.
      - minor
-     - Part of the D5 change, not built yet. The built change holds no beat.
-     - open, with D5
+     - There is no hold register. The sender holds the beat, which the
+       interface requires until the transfer.
+     - assertion ``a_judged_beat``
    * - P5
      - A copy of the ready register could be merged with it by synthesis and
        drive every hold-mux select.
@@ -306,8 +313,9 @@ passing run yet.
      - The closing beat written in place of a held one needs its hit valid bits
        cleared and its own count.
      - note
-     - Part of the D5 change, not built yet.
-     - open, with D5
+     - The closing hit beat carries no valid hit and counts in the FIFO's fill
+       and room check like any beat.
+     - ``test=bist_midstream_nolast``
    * - P11
      - The result read pointer drives 64 mux selects on the output path.
      - note
@@ -318,8 +326,8 @@ passing run yet.
      - A beat held with no event open is not described, and the change after
        freeze needs a specification entry.
      - note
-     - The specification's list of changes after the freeze has the entry. The
-       held beat is part of the D5 change.
+     - The specification's list of changes after the freeze has the entry. A
+       beat that waits with no event open writes nothing.
      - documents only
 
 3 Changes to the plan

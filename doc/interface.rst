@@ -467,12 +467,23 @@ resource or their order could matter.
        event is matched with one table set. Which event boundary is used depends
        on when the frame arrives.
    * - BIST request against traffic
-     - Each stream keeps accepting until it has closed the newest event that
-       either stream has started. Then ``seed_ready`` and ``hit_ready`` stay low,
-       all accepted seeds are matched and their results leave, and only then is
-       the BIST given the SRAMs. When it is done, event, sector-index and
-       dispatch state are cleared and the ports become ready. The next seeds and
-       hits start new events, and event numbers are checked afresh.
+     - The stop event is the newest event that either stream had started when
+       the request was taken. Each stream keeps accepting the beats of the stop
+       event and of older events that it has still to complete. While it does,
+       ``seed_ready`` and ``hit_ready`` rise only after a beat has been offered
+       for two cycles with ready low, so they are high in at most one cycle of
+       three, and a sender must raise valid without waiting for ready. A beat
+       numbered 1 to 8 ahead of the stop event, or with another number while
+       the stop event is open, is not taken. It waits at the port, and the
+       stream's open event is closed as that beat would have closed it. Once a
+       stream has closed the stop event or has a beat waiting, its ready stays
+       low. All accepted seeds are matched and their results leave, and only
+       then is the BIST given the SRAMs. Seeds of a stop event for which no hit
+       event was closed get event_error. When the BIST is done, event,
+       sector-index and dispatch state are cleared and the ports become ready.
+       A waiting beat is then taken as the first beat of a new event, and event
+       numbers are checked afresh. A stream that neither closes the stop event
+       nor offers a beat beyond it holds the run off.
    * - Results of different tiles
      - The order across tiles is free. Results of one tile leave in seed order.
        The merge serves the waiting tiles in turn, so a waiting tile is passed

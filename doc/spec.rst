@@ -561,13 +561,27 @@ SRAM (earliest cycle, then lowest number) and its address are kept.
 
 A BIST request first quiesces the core. Both input streams complete the newest
 event that either has started, and the tiles drain and their results leave.
-While the request waits for that point, ``seed_ready`` is high in at most
-every other cycle, so the seed port judges the stop point on each beat it has
-taken before the next can come.
 Only then does the BIST take the SRAMs. When it is done, the event state, the
 sector index and the dispatch state are cleared before the ports are ready
 again, so traffic restarts with a new event. The BIST is started and read
 through the TAP.
+
+The stop event is the newest event that either stream had started when the
+request was taken. While the request waits for the streams, each port register
+loads the pins in every cycle, and ``seed_ready`` or ``hit_ready`` rises only
+for a beat that the register showed while ready was low. Ready is therefore
+high in at most one cycle of three, and no beat is taken before it has been
+judged. Beats of the stop event, and of older events that the stream has still
+to complete, are taken. A beat numbered ahead of the stop event, or with
+another number while the stop event is open, is not taken and waits at the
+port. The stream's open event, if it has one, is then closed inside the core as
+the changed number would have closed it, by a closing beat written to the FIFO
+(an empty-event seed beat, or a hit beat without hits and with ``hit_last``).
+Once a stream has closed the stop event or has a beat waiting, its ready stays
+low until the ports open after the run, and the waiting beat is then taken as
+the first beat of a new event. Seeds of a stop event that the hits passed over
+find no hit event and get event_error, as the waiting hit beat would have given
+them.
 
 14.3 TAP
 --------
@@ -623,3 +637,13 @@ Changes after the freeze:
   ready register, and also from ``seed_valid`` and ``seed_empty`` into the
   seed intake's stop logic and from ``result_ready`` into the result port's
   data registers.
+- tm_seed_intake, tm_hit_loader, tm_dispatch: during a BIST quiesce each port
+  takes only a beat that its port register showed while ready was low, and a
+  beat ahead of the stop event waits at the port through the run, while a
+  closing beat in the FIFO closes the open event in its place (section 14.2).
+  The hit port keeps its own stream state at the port register. A stream is
+  stopped once it has closed the stop event or has a beat waiting, and all
+  that it has taken has drained. The loader's own stop logic is removed.
+  Reason: review finding D5, where a stream whose event closes only by a
+  changed event number took the next event's first beat before the run, and
+  that beat was answered with an event error or kept the quiesce from ending.

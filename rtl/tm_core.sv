@@ -291,8 +291,10 @@ module tm_core
   // cycles that fix the stop point. Dispatch follows the hit stream from the
   // port register.
   logic               hit_block;
-  logic               hit_taken;
-  logic [EVENT_W-1:0] hit_taken_event;
+  logic               hit_started;
+  logic [EVENT_W-1:0] hit_newest;
+  logic               hit_stopped;
+  logic               hit_drained;
 
   logic                head_valid;
   logic                head_buf;
@@ -301,8 +303,6 @@ module tm_core
   logic [EVENT_W-1:0]  next_event;
   logic                head_release;
   logic                buffers_clear;
-  logic [EVENT_W-1:0]  hit_closed_event;
-  logic                hit_in_event;
   logic                hit_overflow;
   logic                wr_valid;
   logic [1:0]          wr_layer;
@@ -329,8 +329,6 @@ module tm_core
     .hit_event        (hit_event),
     .hit_data         (hit_data),
     .block            (hit_block),
-    .port_valid       (hit_taken),
-    .port_event       (hit_taken_event),
     .head_valid       (head_valid),
     .head_buf         (head_buf),
     .head_event       (head_event),
@@ -340,8 +338,10 @@ module tm_core
     .clear            (buffers_clear),
     .stop_after_event (stop_after_event),
     .stop_event       (stop_event),
-    .hit_closed_event (hit_closed_event),
-    .hit_in_event     (hit_in_event),
+    .stream_started   (hit_started),
+    .stream_event     (hit_newest),
+    .stopped          (hit_stopped),
+    .drained          (hit_drained),
     .hit_overflow     (hit_overflow),
     .wr_valid         (wr_valid),
     .wr_layer         (wr_layer),
@@ -422,8 +422,10 @@ module tm_core
     .seed_drained     (seed_drained),
     .seed_block       (seed_block),
     .seed_clear       (seed_clear),
-    .hit_accept       (hit_taken),
-    .hit_event        (hit_taken_event),
+    .hit_started      (hit_started),
+    .hit_newest       (hit_newest),
+    .hit_stopped      (hit_stopped),
+    .hit_drained      (hit_drained),
     .hit_block        (hit_block),
     .extrap_enable    (extrap_enable),
     .extrap_busy      (extrap_busy),
@@ -445,8 +447,6 @@ module tm_core
     .clear            (buffers_clear),
     .stop_after_event (stop_after_event),
     .stop_event       (stop_event),
-    .hit_closed_event (hit_closed_event),
-    .hit_in_event     (hit_in_event),
     .hit_overflow     (hit_overflow),
     .lk_buf           (lk_buf),
     .lk_lo            (lk_lo),

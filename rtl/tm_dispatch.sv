@@ -23,9 +23,11 @@ module tm_dispatch
   output logic                              seed_block,
   output logic                              seed_clear,
 
-  // hit port, as seen at the pins
-  input  logic                              hit_accept,
-  input  logic [EVENT_W-1:0]                hit_event,
+  // hit port
+  input  logic                              hit_started,
+  input  logic [EVENT_W-1:0]                hit_newest,
+  input  logic                              hit_stopped,
+  input  logic                              hit_drained,
   output logic                              hit_block,
 
   // extrapolation
@@ -51,8 +53,6 @@ module tm_dispatch
   output logic                              clear,
   output logic                              stop_after_event,
   output logic [EVENT_W-1:0]                stop_event,
-  input  logic [EVENT_W-1:0]                hit_closed_event,
-  input  logic                              hit_in_event,
   input  logic                              hit_overflow,
 
   // sector index
@@ -713,23 +713,6 @@ module tm_dispatch
   end
 
   // --------------------------------------------------------------------------
-  // Hit stream tracking, for the BIST stop point
-  // --------------------------------------------------------------------------
-
-  logic               hit_started_q;
-  logic [EVENT_W-1:0] hit_newest_q;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || clear_state) begin
-      hit_started_q <= 1'b0;
-      hit_newest_q  <= '0;
-    end else if (hit_accept) begin
-      hit_started_q <= 1'b1;
-      hit_newest_q  <= hit_event;
-    end
-  end
-
-  // --------------------------------------------------------------------------
   // Memory BIST quiesce
   // --------------------------------------------------------------------------
 
@@ -746,21 +729,23 @@ module tm_dispatch
   logic               seeds_stopped;
 
   always_comb begin
-    newest_valid = seed_started | hit_started_q;
-    if (seed_started && hit_started_q) begin
-      newest = newer(hit_newest_q, seed_newest) ? hit_newest_q : seed_newest;
-    end else if (hit_started_q) begin
-      newest = hit_newest_q;
+    newest_valid = seed_started | hit_started;
+    if (seed_started && hit_started) begin
+      newest = newer(hit_newest, seed_newest) ? hit_newest : seed_newest;
+    end else if (hit_started) begin
+      newest = hit_newest;
     end else begin
       newest = seed_newest;
     end
   end
 
-  assign hits_stopped  = ~hit_in_event & (hit_closed_event == stop_event);
+  assign hits_stopped  = (hit_stopped | stop_none_q) & hit_drained;
   assign seeds_stopped = (seed_stopped | stop_none_q) & seed_drained;
 
   // A seed with no buffer left while both streams stop can never be matched,
-  // so it is answered with an event error.
+  // so it is answered with an event error. That includes the seeds of a stop
+  // event that the hits skipped, which the waiting hit beat would have
+  // answered the same way.
   assign fallback = (bist_state_q == BIST_STOP) & hits_stopped & seeds_stopped
                   & (retired_q == 2'd0) & ~head_valid;
 
@@ -787,7 +772,7 @@ module tm_dispatch
         end
         BIST_FREEZE: begin
           stop_after_event <= 1'b1;
-          stop_event       <= newest_valid ? newest : hit_closed_event;
+          stop_event       <= newest;
           stop_none_q      <= ~newest_valid;
           block_q          <= ~newest_valid;
           bist_state_q     <= BIST_STOP;

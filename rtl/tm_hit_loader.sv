@@ -16,8 +16,6 @@ module tm_hit_loader
   input  logic [EVENT_W-1:0]      hit_event,
   input  logic [WORD_W-1:0]       hit_data,
   input  logic                    block,
-  output logic                    port_valid,
-  output logic [EVENT_W-1:0]      port_event,
 
   // event buffers
   output logic                    head_valid,
@@ -31,8 +29,10 @@ module tm_hit_loader
   // BIST quiesce
   input  logic                    stop_after_event,
   input  logic [EVENT_W-1:0]      stop_event,
-  output logic [EVENT_W-1:0]      hit_closed_event,
-  output logic                    hit_in_event,
+  output logic                    stream_started,
+  output logic [EVENT_W-1:0]      stream_event,
+  output logic                    stopped,
+  output logic                    drained,
 
   output logic                    hit_overflow,
 
@@ -65,9 +65,12 @@ module tm_hit_loader
   // inputs reach only this register (run 11: hit_valid through the count
   // compare into ready_q missed setup by 30.2 ps at the slow corner). The
   // reset input is asserted asynchronously, and block comes from a
-  // register, so the port refuses beats at once.
+  // register, so the port refuses beats at once. The port register loads in
+  // every cycle, so with look_valid_q it also shows the beat that waits at
+  // the port.
   logic              ready_q;
   logic              port_valid_q;
+  logic              look_valid_q;
   logic [BEAT_W-1:0] port_q;
 
   assign hit_ready = ready_q & ~block & port_rst_n;
@@ -75,8 +78,10 @@ module tm_hit_loader
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       port_valid_q <= 1'b0;
+      look_valid_q <= 1'b0;
     end else begin
       port_valid_q <= hit_valid & hit_ready;
+      look_valid_q <= hit_valid;
     end
   end
 
@@ -84,8 +89,67 @@ module tm_hit_loader
     port_q <= {hit_last, hit_event, hit_data};
   end
 
-  assign port_valid = port_valid_q;
-  assign port_event = port_q[WORD_W +: EVENT_W];
+  // --------------------------------------------------------------------------
+  // Stream state at the port and BIST stop point
+  // --------------------------------------------------------------------------
+
+  logic               port_started_q;
+  logic               port_open_q;
+  logic [EVENT_W-1:0] port_event_q;
+  logic               wait_q;
+  logic               close_q;
+  logic [EVENT_W-1:0] look_event;
+  logic [EVENT_W-1:0] look_ahead;
+  logic               look_judged;
+  logic               look_hold;
+  logic               closed_stop;
+  logic               look_take;
+  logic               look_wait;
+  logic               close_set;
+  logic               close_room;
+
+  // The same rule as at the seed port. A beat without hits and with
+  // hit_last closes the open event in place of the waiting beat.
+  always_comb begin
+    look_event  = port_q[WORD_W +: EVENT_W];
+    look_ahead  = look_event - stop_event;
+    look_judged = stop_after_event & look_valid_q & ~port_valid_q & ~ready_q & ~wait_q;
+    look_hold   = ((look_ahead != '0) & (look_ahead <= 4'd8)) |
+                  (port_open_q & (port_event_q == stop_event) & (look_event != stop_event));
+    closed_stop = port_started_q & ~port_open_q & (port_event_q == stop_event);
+    look_take   = look_judged & ~look_hold & ~closed_stop;
+    look_wait   = look_judged & look_hold & (~port_open_q | close_room);
+    close_set   = look_wait & port_open_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      port_started_q <= 1'b0;
+      port_open_q    <= 1'b0;
+      port_event_q   <= '0;
+    end else if (port_valid_q) begin
+      port_started_q <= 1'b1;
+      port_open_q    <= ~port_q[BEAT_W-1];
+      port_event_q   <= look_event;
+    end else if (close_set) begin
+      port_open_q    <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wait_q  <= 1'b0;
+      close_q <= 1'b0;
+      stopped <= 1'b0;
+    end else begin
+      wait_q  <= stop_after_event & (wait_q | look_wait);
+      close_q <= close_set;
+      stopped <= stop_after_event & (wait_q | closed_stop);
+    end
+  end
+
+  assign stream_started = port_started_q;
+  assign stream_event   = port_event_q;
 
   // --------------------------------------------------------------------------
   // Input FIFO
@@ -94,27 +158,43 @@ module tm_hit_loader
   localparam int DEPTH = 3;
 
   logic [BEAT_W-1:0] entry_q [DEPTH];
+  logic [BEAT_W-1:0] write_beat;
   logic [1:0]        write_ptr_q;
   logic [1:0]        read_ptr_q;
   logic [1:0]        fill_q;
+  logic              write;
   logic              pop;
   logic [1:0]        fill_next;
   logic              beat_take;
   logic              consume;
   logic              accepting;
 
-  assign pop       = beat_take & (fill_q != 2'd0);
-  assign fill_next = fill_q + 2'(port_valid_q) - 2'(pop);
+  // Closing beat: hit_last, the open event, no valid hit
+  always_comb begin
+    write_beat = port_q;
+    if (close_q) begin
+      write_beat[BEAT_W-1 -: 1 + EVENT_W] = {1'b1, port_event_q};
+      for (int i = 0; i < 4; i++) begin
+        write_beat[HIT_W*i + HIT_VALID_BIT] = 1'b0;
+      end
+    end
+  end
+
+  assign write      = port_valid_q | close_q;
+  assign pop        = beat_take & (fill_q != 2'd0);
+  assign fill_next  = fill_q + 2'(write) - 2'(pop);
+  assign close_room = 3'(fill_next) < 3'(DEPTH);
 
   always_ff @(posedge clk) begin
-    if (port_valid_q) begin
-      entry_q[write_ptr_q] <= port_q;
+    if (write) begin
+      entry_q[write_ptr_q] <= write_beat;
     end
   end
 
   // Ready reads no port. A beat can be taken in any cycle in which ready is
   // high and lands in the FIFO two edges later, so ready stays high only
-  // while such a beat and one more fit.
+  // while such a beat and one more fit. Block is also judged here, so that
+  // ready is still low in the first cycle of a stop.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_ptr_q <= '0;
@@ -122,10 +202,11 @@ module tm_hit_loader
       fill_q      <= '0;
       ready_q     <= 1'b0;
     end else begin
-      write_ptr_q <= port_valid_q ? ((write_ptr_q == 2'(DEPTH - 1)) ? 2'd0 : write_ptr_q + 2'd1) : write_ptr_q;
+      write_ptr_q <= write ? ((write_ptr_q == 2'(DEPTH - 1)) ? 2'd0 : write_ptr_q + 2'd1) : write_ptr_q;
       read_ptr_q  <= pop ? ((read_ptr_q == 2'(DEPTH - 1)) ? 2'd0 : read_ptr_q + 2'd1) : read_ptr_q;
       fill_q      <= fill_next;
-      ready_q     <= (3'(fill_next) + 3'(ready_q) < 3'(DEPTH)) & accepting;
+      ready_q     <= (3'(fill_next) + 3'(ready_q) < 3'(DEPTH)) & accepting & ~block &
+                     (~stop_after_event | look_take);
     end
   end
 
@@ -201,7 +282,6 @@ module tm_hit_loader
   logic [1:0]          closed_q;
   logic [EVENT_W-1:0]  closed_event_q [2];
   logic                head_q;
-  logic                stopped;
   logic                next_free;
   logic                start_event;
   logic                start_flush;
@@ -211,7 +291,6 @@ module tm_hit_loader
   // The buffer after the one last loaded is the older of the two, so it is
   // the only one that can be free.
   assign next_free = ~closed_q[~load_buf_q];
-  assign stopped   = stop_after_event & (load_event_q == stop_event) & ~open_q;
 
   always_comb begin
     start_event = 1'b0;
@@ -219,7 +298,7 @@ module tm_hit_loader
     consume     = 1'b0;
     if (!clear && !flush_q && beat_valid_q) begin
       if (!open_q) begin
-        start_event = ~stopped & next_free;
+        start_event = next_free;
       end else if (beat_event_q != load_event_q) begin
         start_flush = 1'b1;
       end else begin
@@ -233,7 +312,7 @@ module tm_hit_loader
   // for step 4, so head_valid never comes ahead of the last write.
   assign flush_word  = flush_q & ~flush_step_q[2] & ~clear;
   assign close_event = flush_q & flush_step_q[2] & ~clear;
-  assign accepting   = ~stopped & (open_q | next_free);
+  assign accepting   = open_q | next_free;
 
   logic [1:0]          closed_next;
   logic                head_next;
@@ -480,8 +559,7 @@ module tm_hit_loader
       head_event       <= '0;
       next_valid       <= 1'b0;
       next_event       <= '0;
-      hit_closed_event <= '1;
-      hit_in_event     <= 1'b0;
+      drained          <= 1'b0;
       hit_overflow     <= 1'b0;
     end else begin
       head_valid       <= closed_next[head_next];
@@ -489,10 +567,30 @@ module tm_hit_loader
       head_event       <= (close_event && load_buf_q == head_next) ? load_event_q : closed_event_q[head_next];
       next_valid       <= closed_next[~head_next];
       next_event       <= (close_event && load_buf_q == ~head_next) ? load_event_q : closed_event_q[~head_next];
-      hit_closed_event <= load_event_q;
-      hit_in_event     <= open_q;
+      drained          <= ~write & (fill_q == 2'd0) & ~beat_valid_q & ~open_q & ~flush_q;
       hit_overflow     <= overflow_q;
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Assertions
+  // --------------------------------------------------------------------------
+
+  // From a random start the registers hold any value until a reset has acted
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // A beat taken while a stop is requested is the beat that the port
+  // register showed, and judged, in the cycle before
+  a_judged_beat : assert property (
+    @(posedge clk) disable iff (!rst_n || !reset_seen)
+    stop_after_event && hit_valid && hit_ready |->
+      $past(look_take) && ({hit_last, hit_event, hit_data} == $past(port_q))
+  );
 
 endmodule

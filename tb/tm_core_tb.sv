@@ -2251,8 +2251,9 @@ module tm_core_tb;
   endtask
 
   // A seed beat of a new event also closes the open one. After a BIST
-  // request it is the last beat that the seed port takes before the run. One
-  // trial for each event number, with no hits, each ended by a core reset.
+  // request it waits at the port through the run, so the seed port takes no
+  // beat of the new event before it. One trial for each event number, with no
+  // hits, each ended by a core reset.
   task automatic stop_in_open_events();
     int         seed_begin;
     int         taken;
@@ -2274,8 +2275,8 @@ module tm_core_tb;
       start_range(16'h0000, seed_begin + 2, seed_begin + 5, n_hits, n_hits);
       core_cycles(40);
       taken = seed_next - (seed_begin + 2);
-      if (taken != 1) begin
-        fail($sformatf("BIST requested in open seed event %0d: %0d beats of event %0d taken, expected 1",
+      if (taken != 0) begin
+        fail($sformatf("BIST requested in open seed event %0d: %0d beats of event %0d taken, expected none",
                        open_event, taken, number));
       end
       abandon_pass();
