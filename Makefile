@@ -242,12 +242,14 @@ gds-core: $(CORE)/final/tm_core.gds
 # The top misses setup by about 10 % of the period after its tree (run 08).
 # It is routed with that miss, so that sign-off sees every other problem;
 # the route stage still stops on a miss of more than a quarter period.
-# Hold is repaired to 12 ps: with 5, the routed top read -0.2 ps in the flow
-# and -6.0 ps in sign-off at the slow corner (run 10, shift paths into the
-# tile columns' gated descriptor registers).
+# Hold is repaired to 8 ps before routing. With 5 and no later session,
+# the routed top read -0.2 ps in the flow and -6.0 ps in sign-off (run 10).
+# With 12, the tree stage alone put in 10,324 of run 12's 19,130 hold
+# buffers (7.49 % of cell area against 7 %), while the session after
+# routing, on sign-off's extraction, mends the ends that lose more.
 CORE_LAYOUT = $(call pnr_corners_env,tm_core,$(TILE)/views/tm_tile_SS.lib $(SRAM_LIB), \
     $(TILE)/views/tm_tile_FF.lib $(SRAM_LIB),$(TILE)/views/tm_tile.lef $(SRAM_LEF)) SDC_FILE=$(CORE_SDC) \
-  ROUTING_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 CLOCK_SKEW=35 HOLD_MARGIN=12 LAYOUT_HOOKS=tools/layout_hooks.tcl \
+  ROUTING_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 CLOCK_SKEW=35 HOLD_MARGIN=8 LAYOUT_HOOKS=tools/layout_hooks.tcl \
   CLOCK_TRUNK=flow/core_clock.tcl SETUP_GUARD=0.25 \
   GLOBAL_ROUTE_ADJUSTMENTS="M2 0.25 M3 0.2 M4 0.1 M5 0.1 M6 0.1 M7 0.1" \
   PORT_WINDOW_PORTS="{seed_* hit_* result_ready} {seed_ready hit_ready result_valid result_data*}"
@@ -266,13 +268,13 @@ $(CORE)/route/tm_core.def: $(CORE)/route/inputs
 	$(CORE_LAYOUT) IN_DB=$(CORE)/cts/tm_core.odb $(PNR) $(PNR_LOG) $(@D)/route.log flow/route.tcl
 
 # The last setup misses are mended by threshold swaps on the routed
-# database. Hold misses on the extracted wires are then mended by buffers,
-# to a margin that covers the flow's extraction against sign-off's (run 12:
-# up to 6 ps kinder), in a session of its own that rewrites the final
-# database only where an end misses.
-ECO_HOLD = ECO_HOLD_MARGIN=6
+# database. Hold misses are then mended by buffers on wires extracted as
+# sign-off extracts them, in a session of its own that rewrites the final
+# database only where an end misses. The margin covers the timer's own
+# difference from sign-off's on the same parasitics (run 12: up to 2.5 ps).
+ECO_HOLD = ECO_HOLD_MARGIN=3
 
-$(CORE)/final/inputs: $(CORE)/route/tm_core.def $(TILE_TIMING) flow/eco.tcl flow/eco_hold.tcl $(LAYOUT_FLOW) \
+$(CORE)/final/inputs: $(CORE)/route/tm_core.def $(TILE_TIMING) flow/eco.tcl flow/eco_hold.tcl flow/extract.tcl $(LAYOUT_FLOW) \
   $(CORE_SDC) FORCE
 	$(call stamp,$(filter-out FORCE,$^) $(FLOW_COMMON),$(CORE_LAYOUT) $(ECO_HOLD) $(PNR))
 

@@ -2,8 +2,9 @@
 # eco_hold.tcl - hold buffers on the extracted wires of a routed level
 # ============================================================================
 
-source [file dirname [info script]]/corners.tcl
-source [file dirname [info script]]/clock_report.tcl
+set ::flow_dir [file dirname [info script]]
+source $::flow_dir/corners.tcl
+source $::flow_dir/clock_report.tcl
 
 if {[info exists ::env(LAYOUT_HOOKS)]} {
   source $::env(LAYOUT_HOOKS)
@@ -21,8 +22,18 @@ set out    $::env(OUT_DIR)
 set block  [ord::get_db_block]
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
 
-read_spef $out/$design.spef
-read_constraints_again
+# Wires extracted by sign-off's extractor, from the DEF
+proc extract_routed {name} {
+  set out $::env(OUT_DIR)
+  write_def $out/$name.def
+  exec env EXTRACT_DEF=$out/$name.def EXTRACT_SPEF=$out/$name.spef \
+    openroad -no_init -no_splash -threads 1 -exit $::flow_dir/extract.tcl \
+    > $out/${name}_extract.log 2>@1
+  read_spef $out/$name.spef
+  read_constraints_again
+}
+
+extract_routed ${design}_eco
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
 
@@ -33,6 +44,7 @@ report_tns -min -digits 1
 # end misses.
 if {[worst_slack -min] >= 0} {
   puts "hold met on the extracted wires: the database stays as written"
+  file copy -force $out/${design}_eco.spef $out/$design.spef
   exit
 }
 
@@ -42,8 +54,8 @@ if {[worst_slack -min] >= 0} {
 
 # The rows are cleared of fill so that buffers find sites, and only the nets
 # that the buffers cut are routed again
-set cells_before [llength [$block getInsts]]
 remove_fillers
+set cells_before [llength [$block getInsts]]
 global_route -start_incremental
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_cell_moves
 detailed_placement
@@ -75,10 +87,7 @@ write_stage $design
 write_verilog -remove_cells [get_lib_cells {TAPCELL* FILLER* DECAP*}] $out/$design.v
 drt::check_drc -output_file $out/drc.rpt
 
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $out/$design.spef
-read_spef $out/$design.spef
-read_constraints_again
+extract_routed $design
 
 puts "---- routed, extracted, after the hold buffers"
 report_worst_slack -max -digits 1
