@@ -16,11 +16,15 @@ copies of the hardened tile ``tm_tile``, placed in two rows, and 16 SRAMs
 and the registers are specified in the *Track matcher core specification* and
 the *Track matcher core interface*.
 
-The block is 603.9 x 452.9 um and the tile 115.0 x 137.7 um (run 10, unchanged
-in run 11). The tile passed its whole sign-off (run 11). The top is not signed
-off, and section 11 lists what is open. Figures marked with a run come from
-that run's record. Those of run 11 are taken from layout d (commit a2a732a) and
-will be replaced by the figures of the release run.
+The block is 603.9 x 452.9 um and the tile 115.0 x 137.7 um (run 12). The
+tile passed its whole sign-off with setup +11.2 ps at SS and hold +7.2 ps at
+FF (run 12). The top's whole sign-off ended in SIGNOFF OPEN (run 12). Its
+timing passes in every mode, with setup +2.5 ps at SS and hold +4.8 ps at FF,
+and its one failing item, M4 spacing at the SRAMs' pin edges, is listed as the
+kit's. The top is therefore not signed off, and section 11 lists what is open.
+Figures marked with a run come from that run's record. Those of run 12 are
+taken from the layouts of commit a6ba2f7 and will be replaced by the figures
+of the release run.
 
 2 Ports
 =======
@@ -53,6 +57,12 @@ PLL keep-out, with ``core_rst_n`` beside it and the result port below them.
 to that edge. The budgets hold in every mode, and the scan budget applies while
 shifting.
 
+Every core_clk data input goes into a register through at most one gate, and
+``seed_ready`` and ``hit_ready`` come from registered state alone. Either ready
+output can therefore fall for a cycle without a transfer. The result port
+presents two slots under a registered read pointer, which changes nothing at
+its pins. The bench's twelve runs pass on this port logic (run 12).
+
 2.2 tm_tile
 -----------
 
@@ -72,33 +82,40 @@ except ``scan_out``, whose lockup latch leaves 30 % of the period outside.
 between them is inside the block.
 
 The insertion delay of ``core_clk`` to the top's registers, as sign-off
-measured it on run 11's layout, is listed below as the mean arrival after the
-``core_clk`` pin. Sign-off drives the pin with a ``BUFx4_ASAP7_75t_R``, which
-adds 33.4 ps at SS to these figures.
+measured it on run 12's layout, is listed below as the mean arrival after the
+``core_clk`` pin. Sign-off drives the pin with a ``BUFx4_ASAP7_75t_R``, and the
+figures include that cell's delay, 31.0 ps at SS in run 12.
 
 ======  =====================  =====
 Corner  Mean register arrival  Run
 ======  =====================  =====
-SS      654.5 ps               11
-TT      not yet recorded
-FF      366.2 ps               11
+SS      640.5 ps               12
+TT      471.4 ps               12
+FF      376.1 ps               12
 ======  =====================  =====
 
-Sign-off read 84.5 ps of skew among the top's registers (run 11). Across the hierarchy,
-the tiles' registers arrive 10 to 42 ps after the top's mean at SS, and the
-skew over the registers of both levels is 86.9 ps at SS and 72.7 ps at FF,
-against a budget of 120 ps (flat timing, run 11). The flow's own report gave
-580 to 660 ps of insertion at SS for layout c's tree (run 11).
+Sign-off read 79.6 ps of skew among the top's own registers (run 12). Across
+the hierarchy, the mean arrival of each tile's registers lies between 23.7 ps
+before and 22.0 ps after the top's mean at SS, and the skew over the register
+and SRAM clock pins of both levels is 77.6 ps at SS and 51.9 ps at FF, against
+a budget of 120 ps (flat timing, run 12). The flow's own report gave 580 to
+660 ps of insertion at SS for layout c's tree (run 11).
+
+The registers behind the core_clk ports are clocked from the tree with no
+added delay. Sign-off found every one of them within 5 % of the period
+(33.3 ps) of the mean arrival in the functional, capture and BIST modes at
+every corner, at most 23.3 ps away at SS (run 12).
 
 Every port budget counts from the clock arrival at one reference register. The
 constraints take the register that stays closest to the mean arrival over the
 loaded corners, as the sign-off command's port-budget procedure picks it, and
-name it as the reference pin of each input and output delay. In run 11
-sign-off's reference register arrived at 702.5 ps at SS. Logic outside the
-block must therefore launch its data with a clock that arrives with the
-block's registers, not with the ``core_clk`` pin, and deliver it within the
-external delay of section 2. The SDC files pick the reference again from the
-layout and parasitics that they are read with.
+name it as the reference pin of each input and output delay. Sign-off loads one
+corner at a time, so its reference can change with the corner. In run 12 it was
+``u_merge.g_fifo[3].entry_q[29]`` at SS, the register nearest the mean of
+640.5 ps. Logic outside the block must therefore launch its data with a clock that
+arrives with the block's registers, not with the ``core_clk`` pin, and deliver
+it within the external delay of section 2. The SDC files pick the reference
+again from the layout and parasitics that they are read with.
 
 4 Resets
 ========
@@ -119,7 +136,8 @@ trst_n       2 periods of tck                           40 ns
 For a release just after a rising edge of its own clock, ``seed_ready`` and
 ``hit_ready`` rise after the third rising edge of core_clk that follows the
 release of ``core_rst_n``. ``ring_in_ready`` rises after the seventh rising
-edge of ring_clk that follows the release of ``ring_rst_n``. A core reset
+edge of ring_clk that follows the release of ``ring_rst_n``. The gate-level
+reset run saw both edges on the final netlist (run 12). A core reset
 clears the configuration tables, which must then be written and committed
 again. ``trst_n`` resets the TAP alone and must be released with ``tms`` high.
 The tile's ``rst_n`` is driven inside the block and is not a pin of
@@ -165,20 +183,27 @@ reach Test-Logic-Reset from any state, which ends test mode and selects IDCODE.
 
 Every functional flop is on a scan chain. The chains are stitched in placement
 order and taken from the flops' QN outputs, so a bit is inverted once at every
-flop. The chains are listed below (run 11).
+flop. The chains are listed below (run 12).
 
 =======  ======  ==========================================  ==============
 Level    Chains  Length in flops                              Lockup latches
 =======  ======  ==========================================  ==============
 tm_tile  6       1,928 and 1,929                              6
-tm_core  48      2,416 and 2,417, each with one tile chain    49 in the top
+tm_core  48      2,420, each with one tile chain              50 in the top
 =======  ======  ==========================================  ==============
 
 Chain k of the top enters at ``scan_in[k]``, passes a segment of the top's
 flops and one chain of a tile, and leaves at ``scan_out[k]``. A lockup latch
 (a DLL cell, transparent while its clock is low) ends each top segment before
 the tile, ends each tile chain, and sits where a chain passes from ring_clk to
-core_clk. The TAP and the reset synchronizers are not on the chains.
+core_clk. Two chains of the top start on ring_clk, so they hold two lockup
+latches each. The TAP and the reset synchronizers are not on the chains.
+
+At both levels ``scan_en`` reaches the scan flops through a buffer tree built
+from placement. Its pins are cut into clusters of up to 64, each driven by a
+buffer at its centre, and the clusters are grouped in eights under branch
+buffers and one root. Repair leaves the leaf buffers as placed and may buffer
+the levels above them, which took 13 levels at the top (run 12).
 
 The scan protocol at 100 MHz is listed below. Times count from the shift clock
 at the reference register of section 3.
@@ -188,7 +213,7 @@ Step                   Protocol
 =====================  ================================================================
 Entry                  ``core_rst_n`` and ``ring_rst_n`` high, SCAN_MODE loaded
 Shift clock            core_clk and ring_clk pulsed together, 10 ns period
-Load and unload        ``scan_en`` 1 for 2,417 cycles, the longest chain
+Load and unload        ``scan_en`` 1 for 2,420 cycles, the longest chain
 scan_in                stable from 3 ns after a rising edge to the next rising edge
 scan_out               changes after the falling edge, valid from 3 ns before the next
                        rising edge until at least that edge
@@ -197,10 +222,11 @@ Capture                ``scan_en`` 0, then launch and capture at core_clk's peri
 =====================  ================================================================
 
 A bit applied before rising edge t leaves the chain after the falling edge of
-cycle t + n - 1, where n is the chain's length. Run 11 flushed every chain of
-both final netlists this way, 2,481 cycles at the top. The ``_scan.txt`` view
-of each level lists every chain with its ports, length, polarity and the clock
-of each segment and latch, in shift order.
+cycle t + n - 1, where n is the chain's length. Run 12 flushed every chain of
+both final netlists this way, 1,993 cycles at the tile and 2,484 at the top,
+with no mismatch. The ``_scan.txt`` view of each level lists every chain with
+its ports, length, polarity and the clock of each segment and latch, in shift
+order.
 
 7 Memory BIST
 =============
@@ -236,9 +262,11 @@ Bits    Field
 ======  ===========================================================
 
 The first failing SRAM is the one that failed first, the lowest number on a
-tie. On the final netlist the BIST passed clean SRAMs, reported SRAM 6 at
-address 200 for one injected fault, and SRAM 13 at address 44 first of three
-(run 11).
+tie. On the final netlist the BIST made 2,560 accesses at each of the 16 SRAMs
+and raised done at core edge 2,581 of the run. It passed clean SRAMs and
+reported SRAM 6 at address 200 for one injected fault, SRAM 11 at address 17
+for one fault in bank 3's second SRAM, SRAM 13 at address 44 first of three
+faults, and SRAM 9 at address 64 for a stuck address bit (run 12).
 
 8 Power
 =======
@@ -259,19 +287,30 @@ PLL                supplied apart from the block
 =================  =============================================================
 
 The peak load is the testbench's sustained full-window workload. Its power and
-the static IR drop that sign-off computed at that power are listed below. The
-analysis counts 3 mW more for each SRAM. At the workload's power the limit is
-3 % / 1.25 = 2.4 %, shared as 1.7 % for the top and 0.7 % for a tile.
+the static IR drop that sign-off computed at that power, on the worse rail, are
+listed below. The analysis counts 3 mW more for each SRAM, and the top's
+counts every tile with the power of the tile's own run. At the workload's
+power the limit is 3 % / 1.25 = 2.4 %, shared as 1.7 % for the top and 0.7 %
+for a tile.
 
-=====================  ===========  ================================  =====
-Level                  Power        Static IR drop (limit)            Run
-=====================  ===========  ================================  =====
-tm_tile                12.16 mW     0.334 % (0.7 %)                   11
-tm_core                111.0 mW     1.20 %, 8.39 mV (1.7 %)           11
-Both levels                         1.53 % (2.4 %)                    11
-=====================  ===========  ================================  =====
+=====================  ====================  ================================  =====
+Level                  Power                 Static IR drop (limit)            Run
+=====================  ====================  ================================  =====
+tm_tile                11.91 mW              0.352 %, 2.46 mV, VDD (0.7 %)     12
+tm_core                205.25 mW with tiles  1.16 %, 8.13 mV, VSS (1.7 %)      12
+=====================  ====================  ================================  =====
 
-The drop at 1.25 times the workload's power, against 3 %, is not yet measured.
+The drop at 1.25 times the workload's power is sign-off's solved drop of each
+rail scaled by 1.25, because the grid is linear. The table below gives it as
+the sum of the VDD and VSS drops, against the 3 % of the specification.
+
+=========================================  ==========  ======  =====
+Level                                      VDD + VSS   Share   Run
+=========================================  ==========  ======  =====
+tm_tile                                    5.96 mV     0.85 %  12
+tm_core                                    18.87 mV    2.70 %  12
+Both levels at the worst tile                          2.69 %  12
+=========================================  ==========  ======  =====
 
 9 Floorplan constraints
 =======================
@@ -310,7 +349,8 @@ File                        Content
 LEVEL.gds                   layout, the top's with the tile's inside it
 LEVEL.lef                   abstract with pins and obstructions
 LEVEL_SS.lib, _TT, _FF      timing views, one corner a session, clock propagated
-LEVEL.v                     final netlist, with the scan chains and clock tree
+LEVEL.v                     final netlist, with the scan chains, clock tree and
+                            hold buffers
 LEVEL_SS.spef, _TT, _FF     routed parasitics
 LEVEL_func.sdc and shift,   constraints of one mode each
 capture, bist
@@ -337,21 +377,35 @@ checkout first, so that commit made all of them. ``make handoff-check``
 compares the folder with its manifest and fails on a changed, missing or
 unlisted file.
 
+Run 12's views were built with ``make handoff HANDOFF_RUN=run-12`` from a
+clean checkout at commit 044841a, whose layouts are those of commit a6ba2f7.
+The folder holds 30 views of both levels, and the check of the manifest found
+no problem. The top's netlist holds the 2,264 hold buffers that a session
+after the ECO added on the extracted wires.
+
 11 Open items
 =============
 
-The items below are open at run 11 and listed with their figures in the
+The items below are open at run 12 and listed with their figures in the
 project's pending list.
 
-- The top's sign-off fails M4 line-end spacing at the SRAMs' pin edges (1,354
-  markers) and port-register clock arrival (up to 47.5 ps from the mean against
-  33.3 ps, 131 of 351 registers).
-- The top misses setup by 30.2 ps at SS on input ports in sign-off, and flat
-  timing across the hierarchy reads 60.0 ps short. The tile's timing view
-  gives a minimum period 0.75 ps over the clock.
-- Scan-only wire is 6.72 % of the tile's wire and 4.37 % of the top's, against
-  4 %.
-- The top's routed setup in the flow misses by 7.4 ps at SS.
-- The static IR drop at 1.25 times the workload's power and the clock arrival
-  at TT are not yet measured.
-- The top's hand-off views have not been built yet.
+- The top's sign-off fails M4 line-end spacing (M4.S.2) at the SRAMs' pin
+  edges, with 1,376 markers. Every one lies between a signal pin and an M4
+  supply rail of one SRAM, 24 nm apart as the kit's abstract draws them, with
+  no design wire in the gap. The item is listed as the kit's, and it leaves the
+  top open.
+- Scan-only wire is 4.95 % of the tile's routed wire (the enable 4.16 %, the
+  chains 0.79 %) and 4.74 % of the top's (the enable 1.78 %), against 4 %.
+- The top's hold buffers take 7.49 % of its cell area, against 7 %. The 2,264
+  buffers mend hold (-4.1 ps at FF before them) on scan hops between clock
+  branches whose arrivals differ by up to 72 ps.
+- Review finding D5 is not built. During a BIST quiesce, a stream whose event
+  is closed only by a changed event number, not by its last flag, has the next
+  event's first seed taken and answered with an event error
+  (``test=bist_midstream_nolast``, 10 errors). That run is outside the
+  sign-off list of twelve.
+- The flow's slack differs from sign-off's by up to 4.3 ps at SS and 4.2 ps
+  at FF on the 20 worst setup endpoints, against 3 ps. Hold agrees within
+  3 ps.
+- The registered result port is proved equal to the one before it at a result
+  width of 2 bits only. At 64 bits the proof did not finish in 25 minutes.
