@@ -256,7 +256,10 @@ passing run yet.
      - The hit stream counts as stopped once a beat waits at its port and all
        that it has taken has drained. The stop event's seeds then find no hit
        event and get event_error, as the waiting beat would have given them.
-     - no directed run yet
+     - ``test=bist_skip`` (stop events 1, 4, 8 and 2 skipped by hits numbered
+       1, 3, 8 and 5 ahead, two of them behind an open older hit event: the
+       stop event's seeds get event_error, the BIST passes and the waiting
+       hit beat is taken only after the run). Not in the sign-off list.
    * - P2
      - A stream that closed the stop event before the stop point was fixed never
        reports itself stopped, so the quiesce hangs with that sender idle.
@@ -270,7 +273,10 @@ passing run yet.
      - minor
      - Any beat with another number while the stop event is open waits at the
        port, whatever its distance.
-     - no directed run yet
+     - ``test=bist_skip`` (events 9, 12, 15 and 10 after a stop event open on
+       the seed stream, the hit stream or both: the first beats wait at the
+       ports through the run and the stop event is matched). Not in the
+       sign-off list.
    * - P4
      - The hold register's next state was not given, so a held beat could be
        overwritten.

@@ -2346,6 +2346,55 @@ module tm_core_tb;
     seed_split = n_seeds;
     hit_split  = n_hits;
     add_pairless_event(number + 4'd1, -1, 3, 16'hC008 + 16'(16 * number));
+    bist_stop_trial(what, seed_begin, hit_begin, seed_split, hit_split);
+  endtask
+
+  // ==========================================================================
+  // Runs: BIST stop against a skipped or older event number
+  // ==========================================================================
+
+  int skip_errors;
+
+  function automatic void check_waiting_beat(input string what, input string port, input logic [3:0] number,
+                                             input int results_before);
+    if (bist_longest_quiet < MARCH_CYCLES) begin
+      fail($sformatf("%s: %s beat of event %0d taken before the BIST run, ports quiet for %0d cycles at most",
+                     what, port, number, bist_longest_quiet));
+    end else if (results_got < results_before) begin
+      fail($sformatf("%s: %s beat of event %0d taken with %0d of %0d earlier results still owed", what, port,
+                     number, results_before - results_got, results_before));
+    end else if (verbose) begin
+      $display("cycle %0d: %s: waiting %s beat of event %0d taken after the run", core_cycle, what, port,
+               number);
+    end
+  endfunction
+
+  // The first beat of each stream after the split may go only once the
+  // ports have been quiet for a whole March C- run and every result of the
+  // events before it has left
+  task automatic watch_waiting_beats(input string what, input int seed_split, input int hit_split,
+                                     input int results_before);
+    bit seed_seen;
+    bit hit_seen;
+    seed_seen = 1'b0;
+    hit_seen  = 1'b0;
+    while (!seed_seen || !hit_seen) begin
+      @(core_sample);
+      if (!seed_seen && seed_next > seed_split) begin
+        seed_seen = 1'b1;
+        check_waiting_beat(what, "seed", beat_event(seed_split), results_before);
+      end
+      if (!hit_seen && hit_next > hit_split) begin
+        hit_seen = 1'b1;
+        check_waiting_beat(what, "hit", case_hits[hit_split][131:128], results_before);
+      end
+    end
+  endtask
+
+  // The beats before the split are taken, then BIST is requested, and 60
+  // cycles later the next event is offered on both streams
+  task automatic bist_stop_trial(input string what, input int seed_begin, input int hit_begin,
+                                 input int seed_split, input int hit_split);
     start_range(16'h0000, seed_begin, seed_split, hit_begin, hit_split);
     while (seed_next != seed_end || hit_next != hit_end) begin
       @(core_sample);
@@ -2359,8 +2408,89 @@ module tm_core_tb;
         core_cycles(60);
         extend_range(n_seeds, n_hits);
       end
+      watch_waiting_beats(what, seed_split, hit_split, results_due);
     join
     finish_pass(what);
+  endtask
+
+  // Hits of the stop event never come, and the next hit beat is numbered
+  // ahead of it. That beat waits at the port and closes the hit event left
+  // open before the stop event, if there is one. The stop event's two seeds
+  // get event_error.
+  task automatic hits_skip_stop_event(input logic [3:0] number, input int ahead, input bit older_open,
+                                      input bit seed_close, input logic [15:0] tag);
+    int         seed_begin;
+    int         hit_begin;
+    int         seed_split;
+    int         hit_split;
+    logic [3:0] next_number;
+    string      what;
+    next_number = number + 4'(ahead);
+    what        = $sformatf("hits skip stop event %0d for %0d, seed_last %0b, %s", number, next_number,
+                            seed_close, older_open ? "older hit event open" : "no hit event open");
+    seed_begin  = n_seeds;
+    hit_begin   = n_hits;
+    if (older_open) begin
+      add_pairless_event(number - 4'd1, -1, 2, tag, 1'b1, 1'b0);
+    end
+    add_seed_beat(number, 1'b0, 1'b0, tag + 16'd2, 1'b1);
+    add_seed_beat(number, seed_close, 1'b0, tag + 16'd3, 1'b1);
+    skip_errors += 2;
+    seed_split = n_seeds;
+    hit_split  = n_hits;
+    add_pairless_event(next_number, -1, 3, tag + 16'd4);
+    bist_stop_trial(what, seed_begin, hit_begin, seed_split, hit_split);
+  endtask
+
+  // The next event is numbered 9 to 15 after the stop event, which is older
+  // in modulo-16 terms. While the stop event is open on a stream, that
+  // stream's beat of the next event must still wait at the port and close
+  // the stop event there.
+  task automatic older_number_in_stop_event(input logic [3:0] number, input int after, input bit seed_close,
+                                            input bit hit_close, input logic [15:0] tag);
+    int         seed_begin;
+    int         hit_begin;
+    int         seed_split;
+    int         hit_split;
+    logic [3:0] next_number;
+    string      what;
+    next_number = number + 4'(after);
+    what        = $sformatf("event %0d after open stop event %0d, seed_last %0b, hit_last %0b", next_number,
+                            number, seed_close, hit_close);
+    seed_begin  = n_seeds;
+    hit_begin   = n_hits;
+    add_pairless_event(number, -1, 2, tag, seed_close, hit_close);
+    seed_split = n_seeds;
+    hit_split  = n_hits;
+    add_pairless_event(next_number, -1, 3, tag + 16'd4);
+    bist_stop_trial(what, seed_begin, hit_begin, seed_split, hit_split);
+  endtask
+
+  // Event numbers rise from trial to trial, as a sender's would, so that the
+  // newest event at each request is the one that the trial has just opened
+  task automatic run_bist_skip();
+    power_on();
+    load_case("workload");
+    configure();
+    ready_mode  = READY_ALWAYS;
+    bist_window = 1'b0;
+    skip_errors = 0;
+    u_tap.load_ir(IR_BIST_CTRL);
+
+    // Hits skip the stop event
+    hits_skip_stop_event(4'd1, 1, 1'b0, 1'b1, 16'hB000);
+    hits_skip_stop_event(4'd4, 3, 1'b1, 1'b0, 16'hB010);
+    hits_skip_stop_event(4'd8, 8, 1'b0, 1'b0, 16'hB020);
+    hits_skip_stop_event(4'd2, 5, 1'b1, 1'b1, 16'hB030);
+
+    // Next event 9 to 15 after the open stop event
+    older_number_in_stop_event(4'd8, 9, 1'b0, 1'b1, 16'hB040);
+    older_number_in_stop_event(4'd3, 12, 1'b1, 1'b0, 16'hB050);
+    older_number_in_stop_event(4'd0, 15, 1'b0, 1'b0, 16'hB060);
+    older_number_in_stop_event(4'd2, 10, 1'b0, 1'b0, 16'hB070);
+
+    u_ring.read_check(NODE_TOP, REG_ERRORS, 16'(skip_errors), "errors register");
+    u_ring.read_check(NODE_TOP, REG_STATUS, 16'h0002, "status register");
   endtask
 
   // ==========================================================================
@@ -2591,6 +2721,7 @@ module tm_core_tb;
       "tap":                   run_tap();
       "bist_midstream":        run_bist_midstream();
       "bist_midstream_nolast": run_bist_midstream_nolast();
+      "bist_skip":             run_bist_skip();
       "bist_fault":            run_bist_fault();
       default:                 fail($sformatf("unknown run %s", test_name));
     endcase
