@@ -172,13 +172,18 @@ foreach line [split $annotation "\n"] {
   if {!$listed || $name eq ""} {
     continue
   }
-  set pin [get_pins -quiet [string map {[ \\[ ] \\] * \\* ? \\?} $name]]
+  # An unread input port is listed by its own name
+  set pattern [string map {[ \\[ ] \\] * \\* ? \\?} $name]
+  set pin [get_pins -quiet $pattern]
   if {![llength $pin]} {
-    fail "report_parasitic_annotation names $name, which is no pin"
+    set pin [get_ports -quiet $pattern]
+  }
+  if {![llength $pin]} {
+    fail "report_parasitic_annotation names $name, which is no pin or port"
   }
   set net [get_nets -quiet -of_objects $pin]
   if {[llength $net] && ([llength [get_pins -quiet -of_objects $net -filter "direction == input"]] ||
-                         [llength [get_ports -quiet -of_objects $net]])} {
+                         [llength [get_ports -quiet -of_objects $net -filter "direction == output"]])} {
     lappend missing $name
   } else {
     incr dangling
