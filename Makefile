@@ -344,6 +344,7 @@ drc-classes:
 
 # Drawn at 0.1 um a pixel, so that standard cells show, then scaled down
 VIEWER = env QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
+EXTRACTOR = openroad -no_init -no_splash -threads 1 -exit
 
 images: doc/img/tm_tile.png doc/img/tm_core.png
 

@@ -34,6 +34,17 @@ handoff-check:
 # A copy is written whole before it takes its name
 copy_view = mkdir -p $(@D) && cp $(1) $@.new && mv $@.new $@
 
+# Routed parasitics of level $(1) with macro LEFs $(2), extracted from the
+# final DEF as sign-off extracts them. ASAP7's rules hold a single model,
+# which sign-off takes at every corner, so the corners' files are equal.
+define handoff_spef
+	mkdir -p $(@D) $(HANDOFF)/log
+	env PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(2)" EXTRACT_DEF=$(BUILD)/$(1)/final/$(1).def \
+	  EXTRACT_SPEF=$(@D)/$(1).spef.new $(EXTRACTOR) flow/extract.tcl > $(HANDOFF)/log/$(1)_spef.log 2>&1
+	for corner in $(HANDOFF_CORNERS); do cp $(@D)/$(1).spef.new $(@D)/$(1)_$$corner.spef; done
+	rm $(@D)/$(1).spef.new
+endef
+
 # ----------------------------------------------------------------------------
 # tm_tile
 # ----------------------------------------------------------------------------
@@ -52,10 +63,8 @@ $(HANDOFF)/tm_tile/tm_tile_%.lib: $(TILE)/views/tm_tile_%.lib
 	$(call copy_view,$<)
 
 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/tm_tile/tm_tile_$(corner).spef) &: $(TILE)/final/tm_tile.def \
-  flow/handoff_spef.tcl
-	mkdir -p $(@D) $(HANDOFF)/log
-	$(call pnr_env,tm_tile,SS,$(SRAM_LIB),$(SRAM_LEF)) IN_DB=$(TILE)/final/tm_tile.odb CORNERS="$(HANDOFF_CORNERS)" \
-	  $(PNR) $(PNR_LOG) $(HANDOFF)/log/tm_tile_spef.log flow/handoff_spef.tcl > /dev/null
+  flow/extract.tcl
+	$(call handoff_spef,tm_tile,$(SRAM_LEF))
 
 $(HANDOFF)/tm_tile/tm_tile_%.sdc: $(TILE_SDC) scripts/handoff_sdc.py
 	mkdir -p $(@D)
@@ -84,10 +93,8 @@ $(HANDOFF)/tm_core/tm_core_%.lib: $(CORE)/views/tm_core_%.lib
 # The top's parasitics end at the tiles' pins: each tile instance takes the
 # tile's own file
 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/tm_core/tm_core_$(corner).spef) &: $(CORE)/final/tm_core.def \
-  flow/handoff_spef.tcl
-	mkdir -p $(@D) $(HANDOFF)/log
-	$(call pnr_env,tm_core,SS,$(SRAM_LIB),$(TILE)/views/tm_tile.lef $(SRAM_LEF)) IN_DB=$(CORE)/final/tm_core.odb \
-	  CORNERS="$(HANDOFF_CORNERS)" $(PNR) $(PNR_LOG) $(HANDOFF)/log/tm_core_spef.log flow/handoff_spef.tcl > /dev/null
+  flow/extract.tcl
+	$(call handoff_spef,tm_core,$(TILE)/views/tm_tile.lef $(SRAM_LEF))
 
 $(HANDOFF)/tm_core/tm_core_%.sdc: $(CORE_SDC) scripts/handoff_sdc.py
 	mkdir -p $(@D)
