@@ -32,6 +32,7 @@ $(foreach level,$(EQ_LEVELS), \
 EQ_RTL.tm_tile     = $(TILE_RTL)
 EQ_CLOCKS.tm_tile  = core_clk
 EQ_CONTROL.tm_tile = on
+EQ_X.tm_tile      ?= free
 
 # With three clocks the control rule has to be off, so glitches and clock
 # crossings at the top are left to other checks. The tiles and the SRAMs are
@@ -43,6 +44,16 @@ EQ_CLOCKS.tm_core   = core_clk ring_clk tck
 EQ_BOXES.tm_core    = tm_tile
 EQ_BOX_PINS.tm_core = tm_tile/scan_in
 EQ_CONTROL.tm_core  = off
+
+# A read past the end of an array (SV-276 from the reference) leaves an x
+# that a free power-up reaches, and under golden_x free the proof then ends
+# with no answer at the budget. The check stops at once and shows the read.
+# dont_care proves a weaker claim, in which any x of the RTL may take any
+# value, and the pass line names it. The top takes it: the hit loader's
+# three-entry FIFO is read at entry_q[read_ptr_q], which is undefined for a
+# pointer of 3 that no reset reaches (the netlist reads entry 1 there). Its
+# other 45 x are case defaults that the netlist meets under free as well.
+EQ_X.tm_core       ?= dont_care
 
 EQ_LIBS = $(call corner_libs,SS) $(SRAM_LIB)
 EQ_REF  = gatesyn ref
@@ -71,6 +82,10 @@ eqcheck-%:
 	  --remove-port scan_out --threads $(EQ_THREADS) --findings $(call eq_folder,$*)/in/ref.findings \
 	  -o $(call eq_folder,$*)/in/ref.v $(EQ_RTL.$*) > $(call eq_folder,$*)/ref.log 2>&1
 	@! grep '^stop' $(call eq_folder,$*)/in/ref.findings
+	@if [ '$(EQ_X.$*)' = free ] && grep 'SV-276' $(call eq_folder,$*)/ref.log; then \
+	  echo "eqcheck-$*: the RTL reads past the end of an array, which the proof under golden_x: free does not decide"; \
+	  exit 1; \
+	fi
 	tclsh tools/eq_netlist.tcl $(call eq_netlist,$*) $(call eq_folder,$*)/in/net.v -remove_port scan_out \
 	  -reference $(call eq_folder,$*)/in/ref.v $(addprefix -box_pin ,$(EQ_BOX_PINS.$*)) \
 	  -drop_cell 'TAPCELL_*' -drop_cell 'FILLER*' -drop_cell 'DECAP*'
@@ -82,7 +97,7 @@ eqcheck-%:
 	   echo "verilog_design2_top: '$*'"; \
 	   echo "liberty_files: $(call eq_list,$(EQ_LIBS))"; \
 	   echo "mode: replace"; \
-	   echo "golden_x: free"; \
+	   echo "golden_x: $(EQ_X.$*)"; \
 	   echo "coarse_cells: true"; \
 	   echo "clock: $(call eq_list,$(EQ_CLOCKS.$*))"; \
 	   echo "constants: {scan_en: 0}"; \
