@@ -244,7 +244,7 @@ gds-core: $(CORE)/final/tm_core.gds
 # the route stage still stops on a miss of more than a quarter period.
 # Hold is repaired to 8 ps before routing. With 5 and no later session,
 # the routed top read -0.2 ps in the flow and -6.0 ps in sign-off (run 10).
-# With 12, the tree stage alone put in 10,324 of run 12's 19,130 hold
+# With 12, the tree stage alone put in 10,410 of run 12's 19,130 hold
 # buffers (7.49 % of cell area against 7 %), while the session after
 # routing, on sign-off's extraction, mends the ends that lose more.
 CORE_LAYOUT = $(call pnr_corners_env,tm_core,$(TILE)/views/tm_tile_SS.lib $(SRAM_LIB), \
