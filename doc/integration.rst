@@ -16,15 +16,16 @@ copies of the hardened tile ``tm_tile``, placed in two rows, and 16 SRAMs
 and the registers are specified in the *Track matcher core specification* and
 the *Track matcher core interface*.
 
-The block is 603.9 x 452.9 um and the tile 115.0 x 137.7 um (run 12). The
-tile passed its whole sign-off with setup +11.2 ps at SS and hold +7.2 ps at
-FF (run 12). The top's whole sign-off ended in SIGNOFF OPEN (run 12). Its
-timing passes in every mode, with setup +2.5 ps at SS and hold +4.8 ps at FF,
-and its one failing item, M4 spacing at the SRAMs' pin edges, is listed as the
-kit's. The top is therefore not signed off, and section 11 lists what is open.
-Figures marked with a run come from that run's record. Those of run 12 are
-taken from the layouts of commit a6ba2f7 and will be replaced by the figures
-of the release run.
+The block is 603.9 x 452.9 um (run 13) and the tile 115.0 x 137.7 um
+(run 12). The tile passed its whole sign-off with setup +11.2 ps at SS and
+hold +7.2 ps at FF (run 12). The top was rebuilt in run 13 after the RTL
+change for review finding D5, and the tile was not changed. The top's whole
+sign-off ended in SIGNOFF OPEN (run 13). Its timing passes in every mode, with setup
++5.7 ps at SS and hold +8.1 ps at FF. M4 spacing at the SRAMs' pin edges
+fails and is listed as the kit's, so the top is not signed off, and section
+11 lists what is open. Figures marked with a run come from that run's record
+and reports. Those of run 13 are taken from the top's layouts of commit
+5f15f62, and those of run 12 from the layouts of commit a6ba2f7.
 
 2 Ports
 =======
@@ -59,9 +60,14 @@ shifting.
 
 Every core_clk data input goes into a register through at most one gate, and
 ``seed_ready`` and ``hit_ready`` come from registered state alone. Either ready
-output can therefore fall for a cycle without a transfer. The result port
-presents two slots under a registered read pointer, which changes nothing at
-its pins. The bench's twelve runs pass on this port logic (run 12).
+output can therefore fall for a cycle without a transfer. While a BIST request
+waits for the streams (section 7), each ready output rises only for a beat
+that its port register showed with ready low, so it is high in at most one
+cycle of three. A sender must therefore raise valid without waiting for
+ready. The result port presents two slots under a registered read pointer,
+which changes nothing at its pins. The bench's twelve runs in the sign-off
+list pass on this port logic, and so do the quiesce runs
+``bist_midstream_nolast`` and ``bist_skip`` outside it (run 13).
 
 2.2 tm_tile
 -----------
@@ -82,29 +88,30 @@ except ``scan_out``, whose lockup latch leaves 30 % of the period outside.
 between them is inside the block.
 
 The insertion delay of ``core_clk`` to the top's registers, as sign-off
-measured it on run 12's layout, is listed below as the mean arrival after the
+measured it on run 13's layout, is listed below as the mean arrival after the
 ``core_clk`` pin. Sign-off drives the pin with a ``BUFx4_ASAP7_75t_R``, and the
 figures include that cell's delay, 31.0 ps at SS in run 12.
 
 ======  =====================  =====
 Corner  Mean register arrival  Run
 ======  =====================  =====
-SS      640.5 ps               12
-TT      471.4 ps               12
-FF      376.1 ps               12
+SS      669.5 ps               13
+TT      499.7 ps               13
+FF      402.7 ps               13
 ======  =====================  =====
 
-Sign-off read 79.6 ps of skew among the top's own registers (run 12). Across
-the hierarchy, the mean arrival of each tile's registers lies between 23.7 ps
-before and 22.0 ps after the top's mean at SS, and the skew over the register
-and SRAM clock pins of both levels is 77.6 ps at SS and 51.9 ps at FF, against
-a budget of 120 ps (flat timing, run 12). The flow's own report gave 580 to
-660 ps of insertion at SS for layout c's tree (run 11).
+Sign-off read 49.9 ps of skew among the top's own registers (run 13). Across
+the hierarchy, the mean arrival of each tile's registers lies between 10.2 ps
+before (``u_tile_6``) and 41.9 ps after (``u_tile_7``) the top's mean at SS,
+and the skew over the register and SRAM clock pins of both levels is 86.1 ps
+at SS and 48.3 ps at FF, against a budget of 120 ps. Flat timing passes in
+every mode at both corners, with setup +3.4 ps at SS and hold +6.8 ps at FF
+(run 13).
 
 The registers behind the core_clk ports are clocked from the tree with no
 added delay. Sign-off found every one of them within 5 % of the period
 (33.3 ps) of the mean arrival in the functional, capture and BIST modes at
-every corner, at most 23.3 ps away at SS (run 12).
+every corner, at most 18.7 ps away at SS (run 13).
 
 Every port budget counts from the clock arrival at one reference register. The
 constraints take the register that stays closest to the mean arrival over the
@@ -112,10 +119,13 @@ loaded corners, as the sign-off command's port-budget procedure picks it, and
 name it as the reference pin of each input and output delay. Sign-off loads one
 corner at a time, so its reference can change with the corner. In run 12 it was
 ``u_merge.g_fifo[3].entry_q[29]`` at SS, the register nearest the mean of
-640.5 ps. Logic outside the block must therefore launch its data with a clock that
-arrives with the block's registers, not with the ``core_clk`` pin, and deliver
-it within the external delay of section 2. The SDC files pick the reference
-again from the layout and parasitics that they are read with.
+640.5 ps. On run 13's layout, flat timing read the constraints with the
+final parasitics and took ``u_ring_node.active[954]`` at SS and
+``u_ring_node.active[982]`` at FF. Logic outside the block must therefore
+launch its data with a clock that arrives with the block's registers, not
+with the ``core_clk`` pin, and deliver it within the external delay of
+section 2. The SDC files pick the reference again from the layout and
+parasitics that they are read with.
 
 4 Resets
 ========
@@ -137,7 +147,7 @@ For a release just after a rising edge of its own clock, ``seed_ready`` and
 ``hit_ready`` rise after the third rising edge of core_clk that follows the
 release of ``core_rst_n``. ``ring_in_ready`` rises after the seventh rising
 edge of ring_clk that follows the release of ``ring_rst_n``. The gate-level
-reset run saw both edges on the final netlist (run 12). A core reset
+reset run saw both edges on the final netlist (run 13). A core reset
 clears the configuration tables, which must then be written and committed
 again. ``trst_n`` resets the TAP alone and must be released with ``tms`` high.
 The tile's ``rst_n`` is driven inside the block and is not a pin of
@@ -183,21 +193,21 @@ reach Test-Logic-Reset from any state, which ends test mode and selects IDCODE.
 
 Every functional flop is on a scan chain. The chains are stitched in placement
 order and taken from the flops' QN outputs, so a bit is inverted once at every
-flop. The chains are listed below (run 12).
+flop. The chains are listed below (run 13).
 
 =======  ======  ==========================================  ==============
 Level    Chains  Length in flops                              Lockup latches
 =======  ======  ==========================================  ==============
 tm_tile  6       1,928 and 1,929                              6
-tm_core  48      2,420, each with one tile chain              50 in the top
+tm_core  48      2,420 and 2,421, each with one tile chain    49 in the top
 =======  ======  ==========================================  ==============
 
 Chain k of the top enters at ``scan_in[k]``, passes a segment of the top's
 flops and one chain of a tile, and leaves at ``scan_out[k]``. A lockup latch
 (a DLL cell, transparent while its clock is low) ends each top segment before
 the tile, ends each tile chain, and sits where a chain passes from ring_clk to
-core_clk. Two chains of the top start on ring_clk, so they hold two lockup
-latches each. The TAP and the reset synchronizers are not on the chains.
+core_clk. One chain of the top crosses between the two clocks, so it holds
+two lockup latches. The TAP and the reset synchronizers are not on the chains.
 
 At both levels ``scan_en`` reaches the scan flops through a buffer tree built
 from placement. Its pins are cut into clusters of up to 64, each driven by a
@@ -213,7 +223,7 @@ Step                   Protocol
 =====================  ================================================================
 Entry                  ``core_rst_n`` and ``ring_rst_n`` high, SCAN_MODE loaded
 Shift clock            core_clk and ring_clk pulsed together, 10 ns period
-Load and unload        ``scan_en`` 1 for 2,420 cycles, the longest chain
+Load and unload        ``scan_en`` 1 for 2,421 cycles, the longest chain
 scan_in                stable from 3 ns after a rising edge to the next rising edge
 scan_out               changes after the falling edge, valid from 3 ns before the next
                        rising edge until at least that edge
@@ -236,15 +246,25 @@ and read through the TAP, and a run goes as follows.
 
 1. Load BIST_CTRL and scan a 1 through its data register. Update-DR requests
    the run.
-2. The core drains first. Each input stream keeps accepting until it has
-   closed the newest event that either stream has started, so the sender must
-   complete that event. Then ``seed_ready`` and ``hit_ready`` stay low, the
-   accepted seeds are matched and their results leave.
+2. The core drains first. The stop event is the newest event that either
+   stream had started when the request was taken. Each stream keeps
+   accepting the beats of that event and of older events that it has still
+   to complete, but its ready rises only for a beat that the port register
+   showed with ready low, so it is high in at most one cycle of three. The
+   sender must therefore raise valid without waiting for ready. A beat
+   numbered 1 to 8 ahead of the stop event, or with another number while the
+   stop event is open, is not taken. It waits at the port, and the stream's
+   open event is closed inside the core in its place. Then both ready
+   outputs stay low, and the accepted seeds are matched and their results
+   leave. Seeds of a stop event for which no hit event was closed get
+   event_error, and a stream that neither closes the stop event nor offers a
+   beat beyond it holds the run off.
 3. The BIST takes the SRAMs for 2,560 cycles (1.71 us). Bit 3 of the top
    node's status register reads 1 while it owns them.
 4. Load BIST_STATUS and read its 16 bits until done is 1.
 5. The event, sector-index and dispatch state are cleared and the ports become
-   ready. Traffic restarts with new events.
+   ready. A beat that waited at a port is taken as the first beat of a new
+   event, and traffic restarts with new events.
 
 A request during a run or its drain has no effect, and a TAP reset never starts
 one. The status register holds the fields below. done and fail stay until the
@@ -266,7 +286,7 @@ tie. On the final netlist the BIST made 2,560 accesses at each of the 16 SRAMs
 and raised done at core edge 2,581 of the run. It passed clean SRAMs and
 reported SRAM 6 at address 200 for one injected fault, SRAM 11 at address 17
 for one fault in bank 3's second SRAM, SRAM 13 at address 44 first of three
-faults, and SRAM 9 at address 64 for a stuck address bit (run 12).
+faults, and SRAM 9 at address 64 for a stuck address bit (run 13).
 
 8 Power
 =======
@@ -297,7 +317,7 @@ for a tile.
 Level                  Power                 Static IR drop (limit)            Run
 =====================  ====================  ================================  =====
 tm_tile                11.91 mW              0.352 %, 2.46 mV, VDD (0.7 %)     12
-tm_core                205.25 mW with tiles  1.16 %, 8.13 mV, VSS (1.7 %)      12
+tm_core                204.82 mW with tiles  1.28 %, 8.96 mV, VSS (1.7 %)      13
 =====================  ====================  ================================  =====
 
 The drop at 1.25 times the workload's power is sign-off's solved drop of each
@@ -308,8 +328,8 @@ the sum of the VDD and VSS drops, against the 3 % of the specification.
 Level                                      VDD + VSS   Share   Run
 =========================================  ==========  ======  =====
 tm_tile                                    5.96 mV     0.85 %  12
-tm_core                                    18.87 mV    2.70 %  12
-Both levels at the worst tile                          2.69 %  12
+tm_core                                    20.81 mV    2.97 %  13
+Both levels at the worst tile              18.72 mV    2.67 %  13
 =========================================  ==========  ======  =====
 
 9 Floorplan constraints
@@ -360,9 +380,11 @@ LEVEL_scan.txt              test-mode entry and each chain's ports, length, pola
 manifest.tsv                every file with its size, SHA-256 sum, run and commit
 ==========================  =======================================================
 
-The kit's extraction rules hold one model, which sign-off also uses at every
-corner, so the three SPEF files of a level are equal. The top's SPEF ends at
-the tiles' pins, and each tile instance takes the tile's file. The SDC files
+The SPEF of each level is extracted from its final DEF by OpenROAD's
+extractor with the platform's rules and cut resistances, as sign-off extracts
+it. The rules hold one model, which sign-off also uses at every corner, so the
+three SPEF files of a level are equal. The top's SPEF ends at the tiles'
+pins, and each tile instance takes the tile's file. The SDC files
 are the project's constraints with the mode fixed. They read the sign-off
 command's port-budget procedure, and they must be read with the netlist and
 parasitics loaded and the Tcl variable ``clock_tree_built`` set to 1, so that
@@ -377,35 +399,33 @@ checkout first, so that commit made all of them. ``make handoff-check``
 compares the folder with its manifest and fails on a changed, missing or
 unlisted file.
 
-Run 12's views were built with ``make handoff HANDOFF_RUN=run-12`` from a
-clean checkout at commit 044841a, whose layouts are those of commit a6ba2f7.
-The folder holds 30 views of both levels, and the check of the manifest found
-no problem. The top's netlist holds the 2,264 hold buffers that a session
-after the ECO added on the extracted wires.
+The views of run 13 were made with ``make handoff HANDOFF_RUN=run-13`` from
+a clean checkout at commit de369ff, whose layouts are the top's of commit
+5f15f62 and the tile's of commit a6ba2f7. The folder holds 30 views of both
+levels, the tile's GDS is the file that its sign-off judged, and the check of
+the manifest found no problem. The top's hold session found hold met on the
+extracted wires, so the top's netlist holds no buffers from it.
 
 11 Open items
 =============
 
-The items below are open at run 12 and listed with their figures in the
-project's pending list.
+The items below are open at run 13. All but the last are listed with their
+figures in the project's pending list.
 
 - The top's sign-off fails M4 line-end spacing (M4.S.2) at the SRAMs' pin
-  edges, with 1,376 markers. Every one lies between a signal pin and an M4
-  supply rail of one SRAM, 24 nm apart as the kit's abstract draws them, with
-  no design wire in the gap. The item is listed as the kit's, and it leaves the
-  top open.
+  edges, with 1,400 markers (1,376 in run 12). Every one lies between a
+  signal pin and an M4 supply rail of one SRAM, 24 nm apart as the kit's
+  abstract draws them, with no design wire in the gap. The item is listed as
+  the kit's, and it leaves the top open.
 - Scan-only wire is 4.95 % of the tile's routed wire (the enable 4.16 %, the
-  chains 0.79 %) and 4.74 % of the top's (the enable 1.78 %), against 4 %.
-- The top's hold buffers take 7.49 % of its cell area, against 7 %. The 2,264
-  buffers mend hold (-4.1 ps at FF before them) on scan hops between clock
-  branches whose arrivals differ by up to 72 ps.
-- Review finding D5 is not built. During a BIST quiesce, a stream whose event
-  is closed only by a changed event number, not by its last flag, has the next
-  event's first seed taken and answered with an event error
-  (``test=bist_midstream_nolast``, 10 errors). That run is outside the
-  sign-off list of twelve.
-- The flow's slack differs from sign-off's by up to 4.3 ps at SS and 4.2 ps
-  at FF on the 20 worst setup endpoints, against 3 ps. Hold agrees within
-  3 ps.
+  chains 0.79 %, run 12) and 4.50 % of the top's (the enable 1.74 %, the
+  chains 2.76 %, run 13), against 4 %.
 - The registered result port is proved equal to the one before it at a result
-  width of 2 bits only. At 64 bits the proof did not finish in 25 minutes.
+  width of 2 bits only. At 64 bits the proof did not finish in 25 minutes
+  (run 12).
+- The top's equivalence proof treats an unknown value of the RTL as a don't
+  care, a weaker claim than the tile's. The hit loader reads its three-entry
+  FIFO at an undefined entry for a read pointer of 3, which no reset reaches
+  but a free power-up does, and the proof under the stronger claim ends with
+  no answer (*Tools*, section 4). A defined read in the RTL waits for the
+  next layout.

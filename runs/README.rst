@@ -51,10 +51,19 @@ Run    Level     Stage        WNS (ps)  TNS (ns)  Hold      Overflow  DRC    Are
 12     tm_core   route, ECOs  +1.5      0         +6.0      0         0      170,687     12-closure
 12     tm_core   slack only   +2.5      0         +4.8      -         -      -           12-closure
 12     tm_core   sign-off     +2.5      0         +4.8      -         1,376  -           12-closure
+13     tm_core   placement    +20.1     0         -         -         -      167,722     13-quiesce-extraction
+13     tm_core   clock tree   -1.7      -         +8.0      -         -      -           13-quiesce-extraction
+13     tm_core   global rt    -9.2      -0.128    +8.0      0         -      170,099     13-quiesce-extraction
+13     tm_core   route, ECOs  +1.0      0         +8.1      0         0      170,095     13-quiesce-extraction
+13     tm_core   sign-off 1   +5.7      0         +8.1      -         1,400  -           13-quiesce-extraction
+13     tm_tile   sign-off     +11.2     0         +7.2      -         0      10,493      13-quiesce-extraction
+13     tm_core   sign-off 2   +5.7      0         +8.1      -         1,400  -           13-quiesce-extraction
 =====  ========  ===========  ========  ========  ========  ========  =====  ==========  =====================
 
 Area is the synthesized cell area, or the placed design area with the SRAMs and
 tiles at the top. The DRC column counts the router's violations, or for a
 sign-off row the rule deck's markers in the windows it checked (run 11's top:
 all M4.S.2, at the SRAM pins). Trials A and B of run 11 are routed after the
-top's sign-off and were not kept; trial B is after its ECO stage.
+top's sign-off and were not kept; trial B is after its ECO stage. Run 13's first sign-off of the top failed only
+its levels check (the tile's own run predated the top's RTL change); the
+tile's run was repeated, and then the top's.
