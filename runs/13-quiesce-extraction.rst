@@ -153,6 +153,11 @@ the top's second run (1 h 57 min, ``-j 10``) in SIGNOFF OPEN:
 The top's power at the workload is 204.8 mW with the tiles, and the static
 drop on the worse supply 1.28 % (VSS, 8.96 mV).
 
+The routed top of run 13 (``make layout``, picture from the final DEF):
+
+.. image:: ../doc/img/tm_core_routed.png
+   :alt: routed tm_core of run 13 with eight tiles and the SRAM row
+
 All timing passed in every mode at SS, TT and FF: setup +5.7 ps at SS (on
 ``u_hit_loader.port_q[74]``, behind the hit port), hold +8.1 ps at FF.
 Clocks passed 44 of 44 items, with the port registers within 18.7 ps of the
