@@ -647,3 +647,9 @@ Changes after the freeze:
   Reason: review finding D5, where a stream whose event closes only by a
   changed event number took the next event's first beat before the run, and
   that beat was answered with an event error or kept the quiesce from ending.
+- tm_hit_loader: the FIFO's front entry is read through a select over its
+  three entries, so that a read pointer of 3, which neither reset nor the
+  count reaches, reads entry 0 instead of an undefined value. The behaviour
+  from reset is unchanged. Reason: synthesis reported the read as able to
+  pass the end of the array (warning SV-276), and the top's equivalence proof
+  could then only run with every undefined RTL value free to take any value.

@@ -214,14 +214,25 @@ module tm_hit_loader
   // Beat decode: layer, hit count, valid hits moved to the low slots
   // --------------------------------------------------------------------------
 
+  logic [BEAT_W-1:0]  front_beat;
   logic [WORD_W-1:0]  front_data;
   logic [3:0]         slot_valid;
   logic [1:0]         front_layer;
   logic [2:0]         front_num;
   logic [3:0][15:0]   front_x;
 
+  // The read pointer counts 0 to 2. A pointer of 3, which neither reset nor
+  // the count reaches, reads entry 0, so that no read of the FIFO is undefined.
   always_comb begin
-    front_data = entry_q[read_ptr_q][WORD_W-1:0];
+    case (read_ptr_q)
+      2'd1:    front_beat = entry_q[1];
+      2'd2:    front_beat = entry_q[2];
+      default: front_beat = entry_q[0];
+    endcase
+  end
+
+  always_comb begin
+    front_data = front_beat[WORD_W-1:0];
     for (int i = 0; i < 4; i++) begin
       slot_valid[i] = front_data[HIT_W*i + HIT_VALID_BIT];
     end
@@ -262,8 +273,8 @@ module tm_hit_loader
 
   always_ff @(posedge clk) begin
     if (pop) begin
-      beat_last_q  <= entry_q[read_ptr_q][BEAT_W-1];
-      beat_event_q <= entry_q[read_ptr_q][WORD_W +: EVENT_W];
+      beat_last_q  <= front_beat[BEAT_W-1];
+      beat_event_q <= front_beat[WORD_W +: EVENT_W];
       beat_layer_q <= front_layer;
       beat_num_q   <= front_num;
       beat_x_q     <= front_x;
