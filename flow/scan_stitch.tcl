@@ -6,8 +6,11 @@
 # cut into vertical stripes, one a chain, and each chain runs down one half of
 # its stripe and back up the other, so that it starts and ends at the port
 # edge. The top cuts its flops into one region a tile and a stripe a chain,
-# each walked towards the tile pin that the chain enters. Chains are taken
-# from QN, so a bit is inverted once at every flop.
+# each walked from the flop nearest the south edge towards the tile pin that
+# the chain enters. The top's scan ports then move along the south edge: a
+# chain's input below its first flop, its output below the tile pin that
+# drives it, so that each runs straight to the edge. Chains are taken from
+# QN, so a bit is inverted once at every flop.
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -299,6 +302,51 @@ proc stitch_run {name net run end_lockup end_x end_y} {
   return [list $net $latches]
 }
 
+# Moves ports along the south edge to the x that each asks for ({name x}
+# pairs), on M5 tracks, each at least a spacing from the next and from the
+# edge's other pins
+proc place_south_ports {wanted} {
+  set die    [$::block getDieArea]
+  set pitch  0.048
+  set offset 0.012
+  set gap    0.192
+  set taken {}
+  foreach bterm [$::block getBTerms] {
+    if {[dict exists $wanted [$bterm getName]]} {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      set box [$bpin getBBox]
+      if {[$box yMin] == [$die yMin]} {
+        lappend taken [list [expr {[$box xMin] / $::dbu}] [expr {[$box xMax] / $::dbu}]]
+      }
+    }
+  }
+  set low  [expr {[$die xMin] / $::dbu + 1.0}]
+  set high [expr {[$die xMax] / $::dbu - 1.0}]
+  set last -1e9
+  foreach {name x} [lsort -stride 2 -index 1 -real $wanted] {
+    set x [expr {min(max($x, $low, $last + $gap), $high)}]
+    set x [expr {$offset + ceil(($x - $offset) / $pitch - 1e-6) * $pitch}]
+    set moved 1
+    while {$moved} {
+      set moved 0
+      foreach span $taken {
+        lassign $span x1 x2
+        if {$x > $x1 - $gap && $x < $x2 + $gap} {
+          set x [expr {$offset + ceil(($x2 + $gap - $offset) / $pitch - 1e-6) * $pitch}]
+          set moved 1
+        }
+      }
+    }
+    if {$x > $high} {
+      error "no room on the south edge for port $name"
+    }
+    place_pin -pin_name $name -layer M5 -location [list $x [expr {[$die yMin] / $::dbu}]] -force_to_die_boundary
+    set last $x
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Scan flops and their clock domains
 # ----------------------------------------------------------------------------
@@ -459,6 +507,8 @@ if {[dict size $tiles]} {
   }
 
   set lockups 0
+  set south_y [expr {[[$block getDieArea] yMin] / $dbu}]
+  set port_x {}
   dict for {index inst} $tiles {
     lassign [centre $inst] tile_x tile_y
     set region [dict get $regions $index]
@@ -491,8 +541,10 @@ if {[dict size $tiles]} {
       set in_port  [dict get $scan_in $c]
       set out_port [dict get $scan_out $c]
 
+      # The walk starts below the segment's lowest flop, where the input
+      # port goes
       set run {}
-      set point [port_centre $in_port]
+      set point [list [lindex [lsort -real -index 2 $part] 0 1] $south_y]
       foreach domain [concat [lsearch -all -inline -not -exact [dict keys $counts] $main] [list $main]] {
         set group [lsearch -all -inline -index 3 -exact $walk $domain]
         if {[llength $group]} {
@@ -514,8 +566,11 @@ if {[dict size $tiles]} {
 
       set length [expr {[llength $run] + [lindex $tile_lengths $k]}]
       lappend chain_list [list chain_$c [$in_port getName] [$out_port getName] $length $chain_elements $latches]
+      dict set port_x [$in_port getName] [lindex $run 0 1]
+      dict set port_x [$out_port getName] [lindex [centre [$inst findITerm "scan_out\[$k\]"]] 0]
     }
   }
+  place_south_ports $port_x
 }
 
 # ----------------------------------------------------------------------------
