@@ -48,12 +48,9 @@ EQ_CONTROL.tm_core  = off
 # A read past the end of an array (SV-276 from the reference) leaves an x
 # that a free power-up reaches, and under golden_x free the proof then ends
 # with no answer at the budget. The check stops at once and shows the read.
-# dont_care proves a weaker claim, in which any x of the RTL may take any
-# value, and the pass line names it. The top takes it: the hit loader's
-# three-entry FIFO is read at entry_q[read_ptr_q], which is undefined for a
-# pointer of 3 that no reset reaches (the netlist reads entry 1 there). Its
-# other 45 x are case defaults that the netlist meets under free as well.
-EQ_X.tm_core       ?= dont_care
+# The hit loader's FIFO read, which was such a read, is defined in the RTL
+# (a case with a default), so both levels take free.
+EQ_X.tm_core       ?= free
 
 EQ_LIBS = $(call corner_libs,SS) $(SRAM_LIB)
 EQ_REF  = gatesyn ref
