@@ -97,5 +97,10 @@ for index in layout.layer_indexes():
         drawn = layout.layer(info.layer, drawn_datatype)
         top.shapes(drawn).insert(top.shapes(index))
 
-layout.write(out)
+# No dates in the file, so that the same DEF streams to the same bytes and a
+# rebuilt level keeps the GDS that its sign-off judged
+save = db.SaveLayoutOptions()
+save.set_format_from_filename(out)
+save.gds2_write_timestamps = False
+layout.write(out, save)
 print(f"def2gds: wrote {out} with {len(list(top.called_cells()))} cells")
