@@ -7,7 +7,7 @@
 # its stripe and back up the other, so that it starts and ends at the port
 # edge. The top cuts its flops into one region a tile and a stripe a chain,
 # each walked from the flop nearest the south edge towards the tile pin that
-# the chain enters. The top's scan ports then move along the south edge: a
+# the chain enters and shortened by 2-opt and Or-opt moves. The top's scan ports then move along the south edge: a
 # chain's input below its first flop, its output below the tile pin that
 # drives it, so that each runs straight to the edge. Chains are taken from
 # QN, so a bit is inverted once at every flop.
@@ -212,6 +212,79 @@ proc untangle {walk start finish} {
           set by $cy
           set ab [expr {abs($ax - $bx) + abs($ay - $by)}]
         }
+      }
+    }
+    if {$gain < 0.001 * $length} {
+      break
+    }
+  }
+  return $walk
+}
+
+# Shortens a walk from point start to point finish by moving stretches of
+# one to three flops, turned or not, to the join where they cost least within
+# a window of the walk (Or-opt). Passes stop when one gains less than a
+# thousandth.
+proc relocate {walk start finish} {
+  set window 100
+  set xs [list [lindex $start 0] {*}[lmap flop $walk {lindex $flop 1}] [lindex $finish 0]]
+  set ys [list [lindex $start 1] {*}[lmap flop $walk {lindex $flop 2}] [lindex $finish 1]]
+  set last [expr {[llength $xs] - 1}]
+  for {set pass 0} {$pass < 10} {incr pass} {
+    set gain 0.0
+    set length 0.0
+    for {set i 0} {$i < $last} {incr i} {
+      set length [expr {$length + abs([lindex $xs $i] - [lindex $xs $i+1]) + abs([lindex $ys $i] - [lindex $ys $i+1])}]
+    }
+    foreach size {1 2 3} {
+      set i 1
+      while {$i + $size <= $last} {
+        set e [expr {$i + $size - 1}]
+        set px [lindex $xs $i-1]; set py [lindex $ys $i-1]
+        set qx [lindex $xs $e+1]; set qy [lindex $ys $e+1]
+        set fx [lindex $xs $i];   set fy [lindex $ys $i]
+        set lx [lindex $xs $e];   set ly [lindex $ys $e]
+        set saved [expr {abs($px - $fx) + abs($py - $fy) + abs($lx - $qx) + abs($ly - $qy) \
+          - abs($px - $qx) - abs($py - $qy)}]
+        set best -1e-6
+        set best_j -1
+        set best_turn 0
+        set low  [expr {max(0, $i - $window)}]
+        set high [expr {min($last - 1, $e + $window)}]
+        for {set j $low} {$j <= $high} {incr j} {
+          if {$j >= $i - 1 && $j <= $e} {
+            continue
+          }
+          set ax [lindex $xs $j];   set ay [lindex $ys $j]
+          set bx [lindex $xs $j+1]; set by [lindex $ys $j+1]
+          set ab [expr {abs($ax - $bx) + abs($ay - $by)}]
+          set keep [expr {abs($ax - $fx) + abs($ay - $fy) + abs($lx - $bx) + abs($ly - $by) - $ab - $saved}]
+          set turn [expr {abs($ax - $lx) + abs($ay - $ly) + abs($fx - $bx) + abs($fy - $by) - $ab - $saved}]
+          if {$keep < $best} {
+            set best $keep; set best_j $j; set best_turn 0
+          }
+          if {$turn < $best} {
+            set best $turn; set best_j $j; set best_turn 1
+          }
+        }
+        if {$best_j < 0} {
+          incr i
+          continue
+        }
+        set seg_x [lrange $xs $i $e]
+        set seg_y [lrange $ys $i $e]
+        set seg_w [lrange $walk $i-1 $e-1]
+        if {$best_turn} {
+          set seg_x [lreverse $seg_x]; set seg_y [lreverse $seg_y]; set seg_w [lreverse $seg_w]
+        }
+        set xs [lreplace $xs $i $e]
+        set ys [lreplace $ys $i $e]
+        set walk [lreplace $walk $i-1 $e-1]
+        set at [expr {$best_j < $i ? $best_j + 1 : $best_j - $size + 1}]
+        set xs [linsert $xs $at {*}$seg_x]
+        set ys [linsert $ys $at {*}$seg_y]
+        set walk [linsert $walk $at-1 {*}$seg_w]
+        set gain [expr {$gain - $best}]
       }
     }
     if {$gain < 0.001 * $length} {
@@ -548,6 +621,8 @@ if {[dict size $tiles]} {
       foreach domain [concat [lsearch -all -inline -not -exact [dict keys $counts] $main] [list $main]] {
         set group [lsearch -all -inline -index 3 -exact $walk $domain]
         if {[llength $group]} {
+          set group [untangle $group $point [list $pin_x $latch_y]]
+          set group [relocate $group $point [list $pin_x $latch_y]]
           set group [keep_sync_inside [untangle $group $point [list $pin_x $latch_y]]]
           lappend run {*}$group
           set point [lrange [lindex $group end] 1 2]
