@@ -68,6 +68,37 @@ if {[info procs tree_hook] ne ""} {
 # Repair on global routes
 # ----------------------------------------------------------------------------
 
+# The scan_en leaves are kept from repair since placement (scan_enable.tcl).
+# A leaf whose loads pass the slew limit on the global routes is given back
+# to repair, which buffers it: in run 14 one leaf reached across the SRAM
+# row, 424 ps here and 344 ps at sign-off against 320 ps.
+proc release_slow_enable_leaves {} {
+  sta::with_output_to_variable text {
+    report_check_types -max_slew -violators
+  }
+  set released {}
+  foreach line [split $text \n] {
+    if {![regexp {^\s*(\S+)/(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> inst_name pin]} {
+      continue
+    }
+    set inst [[ord::get_db_block] findInst $inst_name]
+    if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL"} {
+      continue
+    }
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL" || ![string match scan_en_leaf_*_out [$net getName]] || [lsearch -exact $released [$net getName]] >= 0} {
+      continue
+    }
+    lappend released [$net getName]
+  }
+  foreach name $released {
+    unset_dont_touch [get_nets $name]
+    unset_dont_touch [get_cells [string range $name 0 end-4]]
+  }
+  puts "scan_en leaves over the slew limit, given back to repair: [llength $released] $released"
+}
+release_slow_enable_leaves
+
 global_route -start_incremental
 repair_design
 repair_timing -setup
