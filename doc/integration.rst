@@ -16,16 +16,16 @@ copies of the hardened tile ``tm_tile``, placed in two rows, and 16 SRAMs
 and the registers are specified in the *Track matcher core specification* and
 the *Track matcher core interface*.
 
-The block is 603.9 x 452.9 um (run 13) and the tile 115.0 x 137.7 um
-(run 12). The tile passed its whole sign-off with setup +11.2 ps at SS and
-hold +7.2 ps at FF (run 12). The top was rebuilt in run 13 after the RTL
-change for review finding D5, and the tile was not changed. The top's whole
-sign-off ended in SIGNOFF OPEN (run 13). Its timing passes in every mode, with setup
-+5.7 ps at SS and hold +8.1 ps at FF. M4 spacing at the SRAMs' pin edges
-fails and is listed as the kit's, so the top is not signed off, and section
-11 lists what is open. Figures marked with a run come from that run's record
-and reports. Those of run 13 are taken from the top's layouts of commit
-5f15f62, and those of run 12 from the layouts of commit a6ba2f7.
+The block is 603.9 x 452.9 um and the tile 115.0 x 137.7 um (run 14). The
+tile passed its whole sign-off with setup +11.2 ps at SS and hold +7.2 ps at
+FF (run 14). The top was rebuilt in run 14 after the RTL change that defined the hit
+loader's FIFO read, with the scan ports moved below the chains' ends, and
+the tile was rebuilt unchanged. The top's whole sign-off ended in SIGNOFF
+OPEN (run 14). Its timing passes in every mode, with setup +6.3 ps at SS and
+hold +6.0 ps at FF. M4 spacing at the SRAMs' pin edges fails and is listed
+as the kit's, so the top is not signed off, and section 11 lists what is
+open. Figures marked with a run come from that run's record and reports.
+Those of run 14 are taken from the layouts of commit fa36787 (layout 14c).
 
 2 Ports
 =======
@@ -88,30 +88,31 @@ except ``scan_out``, whose lockup latch leaves 30 % of the period outside.
 between them is inside the block.
 
 The insertion delay of ``core_clk`` to the top's registers, as sign-off
-measured it on run 13's layout, is listed below as the mean arrival after the
+measured it on run 14's layout, is listed below as the mean arrival after the
 ``core_clk`` pin. Sign-off drives the pin with a ``BUFx4_ASAP7_75t_R``, and the
 figures include that cell's delay, 31.0 ps at SS in run 12.
 
 ======  =====================  =====
 Corner  Mean register arrival  Run
 ======  =====================  =====
-SS      669.5 ps               13
-TT      499.7 ps               13
-FF      402.7 ps               13
+SS      650.0 ps               14
+TT      485.2 ps               14
+FF      388.8 ps               14
 ======  =====================  =====
 
-Sign-off read 49.9 ps of skew among the top's own registers (run 13). Across
-the hierarchy, the mean arrival of each tile's registers lies between 10.2 ps
-before (``u_tile_6``) and 41.9 ps after (``u_tile_7``) the top's mean at SS,
-and the skew over the register and SRAM clock pins of both levels is 86.1 ps
-at SS and 48.3 ps at FF, against a budget of 120 ps. Flat timing passes in
-every mode at both corners, with setup +3.4 ps at SS and hold +6.8 ps at FF
-(run 13).
+Sign-off read 45.9 ps of skew among the top's own registers (run 14). Across
+the hierarchy, the mean arrival of each tile's registers lies between 2.0 ps
+before (``u_tile_7``) and 29.0 ps after (``u_tile_5``) the top's mean at SS,
+and the skew over the register and SRAM clock pins of both levels is 73.2 ps
+at SS and 51 ps at FF, against a budget of 120 ps. Flat timing passes in
+every mode at both corners but one: setup +2.5 ps at SS and hold +5 ps at FF,
+and -1.9 ps of setup in BIST mode at SS on one path, where sign-off reads
++6.3 ps (section 11; run 14).
 
 The registers behind the core_clk ports are clocked from the tree with no
 added delay. Sign-off found every one of them within 5 % of the period
 (33.3 ps) of the mean arrival in the functional, capture and BIST modes at
-every corner, at most 18.7 ps away at SS (run 13).
+every corner, at most 21.0 ps away at SS (run 14).
 
 Every port budget counts from the clock arrival at one reference register. The
 constraints take the register that stays closest to the mean arrival over the
@@ -119,9 +120,9 @@ loaded corners, as the sign-off command's port-budget procedure picks it, and
 name it as the reference pin of each input and output delay. Sign-off loads one
 corner at a time, so its reference can change with the corner. In run 12 it was
 ``u_merge.g_fifo[3].entry_q[29]`` at SS, the register nearest the mean of
-640.5 ps. On run 13's layout, flat timing read the constraints with the
-final parasitics and took ``u_ring_node.active[954]`` at SS and
-``u_ring_node.active[982]`` at FF. Logic outside the block must therefore
+640.5 ps. On run 14's layout, flat timing read the constraints with the
+final parasitics and took ``u_merge.link_data_q[396]`` at SS and
+``u_extrap.pxs4[1][2][2]`` at FF. Logic outside the block must therefore
 launch its data with a clock that arrives with the block's registers, not
 with the ``core_clk`` pin, and deliver it within the external delay of
 section 2. The SDC files pick the reference again from the layout and
@@ -147,7 +148,7 @@ For a release just after a rising edge of its own clock, ``seed_ready`` and
 ``hit_ready`` rise after the third rising edge of core_clk that follows the
 release of ``core_rst_n``. ``ring_in_ready`` rises after the seventh rising
 edge of ring_clk that follows the release of ``ring_rst_n``. The gate-level
-reset run saw both edges on the final netlist (run 13). A core reset
+reset run saw both edges on the final netlist (run 14). A core reset
 clears the configuration tables, which must then be written and committed
 again. ``trst_n`` resets the TAP alone and must be released with ``tms`` high.
 The tile's ``rst_n`` is driven inside the block and is not a pin of
@@ -193,7 +194,7 @@ reach Test-Logic-Reset from any state, which ends test mode and selects IDCODE.
 
 Every functional flop is on a scan chain. The chains are stitched in placement
 order and taken from the flops' QN outputs, so a bit is inverted once at every
-flop. The chains are listed below (run 13).
+flop. The chains are listed below (run 14).
 
 =======  ======  ==========================================  ==============
 Level    Chains  Length in flops                              Lockup latches
@@ -203,7 +204,11 @@ tm_core  48      2,420 and 2,421, each with one tile chain    49 in the top
 =======  ======  ==========================================  ==============
 
 Chain k of the top enters at ``scan_in[k]``, passes a segment of the top's
-flops and one chain of a tile, and leaves at ``scan_out[k]``. A lockup latch
+flops and one chain of a tile, and leaves at ``scan_out[k]``. The scan
+ports lie along the south edge where their chains end: ``scan_in[k]`` below
+the first flop of its segment and ``scan_out[k]`` below the scan output pin
+of its tile (from run 14), so their order along the edge follows the
+layout, not the index. A lockup latch
 (a DLL cell, transparent while its clock is low) ends each top segment before
 the tile, ends each tile chain, and sits where a chain passes from ring_clk to
 core_clk. One chain of the top crosses between the two clocks, so it holds
@@ -286,7 +291,7 @@ tie. On the final netlist the BIST made 2,560 accesses at each of the 16 SRAMs
 and raised done at core edge 2,581 of the run. It passed clean SRAMs and
 reported SRAM 6 at address 200 for one injected fault, SRAM 11 at address 17
 for one fault in bank 3's second SRAM, SRAM 13 at address 44 first of three
-faults, and SRAM 9 at address 64 for a stuck address bit (run 13).
+faults, and SRAM 9 at address 64 for a stuck address bit (run 14).
 
 8 Power
 =======
@@ -317,7 +322,7 @@ for a tile.
 Level                  Power                 Static IR drop (limit)            Run
 =====================  ====================  ================================  =====
 tm_tile                11.91 mW              0.352 %, 2.46 mV, VDD (0.7 %)     12
-tm_core                204.82 mW with tiles  1.28 %, 8.96 mV, VSS (1.7 %)      13
+tm_core                205.98 mW with tiles  1.20 %, 8.41 mV, VSS (1.7 %)      14
 =====================  ====================  ================================  =====
 
 The drop at 1.25 times the workload's power is sign-off's solved drop of each
@@ -328,8 +333,8 @@ the sum of the VDD and VSS drops, against the 3 % of the specification.
 Level                                      VDD + VSS   Share   Run
 =========================================  ==========  ======  =====
 tm_tile                                    5.96 mV     0.85 %  12
-tm_core                                    20.81 mV    2.97 %  13
-Both levels at the worst tile              18.72 mV    2.67 %  13
+tm_core                                    19.86 mV    2.84 %  14
+Both levels at the worst tile              18.95 mV    2.71 %  14
 =========================================  ==========  ======  =====
 
 9 Floorplan constraints
@@ -399,33 +404,28 @@ checkout first, so that commit made all of them. ``make handoff-check``
 compares the folder with its manifest and fails on a changed, missing or
 unlisted file.
 
-The views of run 13 were made with ``make handoff HANDOFF_RUN=run-13`` from
-a clean checkout at commit de369ff, whose layouts are the top's of commit
-5f15f62 and the tile's of commit a6ba2f7. The folder holds 30 views of both
-levels, the tile's GDS is the file that its sign-off judged, and the check of
-the manifest found no problem. The top's hold session found hold met on the
-extracted wires, so the top's netlist holds no buffers from it.
+The views of run 14 were made with ``make handoff HANDOFF_RUN=run-14`` in
+the checkout of commit fa36787, from its layouts (layout 14c). The folder
+holds 30 views of both levels, the tile's GDS is the file that its sign-off
+judged, and the check of the manifest found no problem. The manifest marks
+the tree as modified, because the layout run rewrites the committed
+pictures of the routed levels. The top's hold session found hold met on
+the extracted wires, so the top's netlist holds no buffers from it.
 
 11 Open items
 =============
 
-The items below are open at run 13. All but the last are listed with their
+The items below are open at run 14. The first two are listed with their
 figures in the project's pending list.
 
 - The top's sign-off fails M4 line-end spacing (M4.S.2) at the SRAMs' pin
-  edges, with 1,400 markers (1,376 in run 12). Every one lies between a
+  edges, with 1,350 markers (1,400 in run 13). Every one lies between a
   signal pin and an M4 supply rail of one SRAM, 24 nm apart as the kit's
   abstract draws them, with no design wire in the gap. The item is listed as
   the kit's, and it leaves the top open.
 - Scan-only wire is 4.95 % of the tile's routed wire (the enable 4.16 %, the
-  chains 0.79 %, run 12) and 4.50 % of the top's (the enable 1.74 %, the
-  chains 2.76 %, run 13), against 4 %.
-- The registered result port is proved equal to the one before it at a result
-  width of 2 bits only. At 64 bits the proof did not finish in 25 minutes
-  (run 12).
-- The top's equivalence proof treats an unknown value of the RTL as a don't
-  care, a weaker claim than the tile's. The hit loader reads its three-entry
-  FIFO at an undefined entry for a read pointer of 3, which no reset reaches
-  but a free power-up does, and the proof under the stronger claim ends with
-  no answer (*Tools*, section 4). A defined read in the RTL waits for the
-  next layout.
+  chains 0.79 %), against 4 %. The top's is 3.93 % (run 14).
+- Flat timing across the hierarchy misses setup by 1.9 ps in BIST mode at
+  SS, on a path from bank 5's read-valid register to a crossbar word
+  register, where sign-off reads +6.3 ps; one OA222 cell on it takes 7.8 ps
+  more in the flat session (run 14).

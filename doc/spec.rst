@@ -530,7 +530,10 @@ and leaves from the tile to a top scan output. The eight tiles are identical,
 so their chains are equal by construction, and the top's flops are cut into 48
 segments chosen by location near the tile that each chain enters, with lengths
 set so that every full chain is equal. The segments are stitched in placement
-order after the first global placement.
+order after the first global placement. Each segment's walk starts at the
+flop nearest the south edge, and each chain's scan input sits on the south
+edge below its first flop and its scan output below the tile pin that
+drives it, so that both run straight to the edge.
 
 A lockup latch sits at each tile's scan outputs inside the tile, at the end of
 each top segment before a tile, and wherever a chain passes between core_clk

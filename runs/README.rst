@@ -58,6 +58,12 @@ Run    Level     Stage        WNS (ps)  TNS (ns)  Hold      Overflow  DRC    Are
 13     tm_core   sign-off 1   +5.7      0         +8.1      -         1,400  -           13-quiesce-extraction
 13     tm_tile   sign-off     +11.2     0         +7.2      -         0      10,493      13-quiesce-extraction
 13     tm_core   sign-off 2   +5.7      0         +8.1      -         1,400  -           13-quiesce-extraction
+14     tm_core   route a      0.0       0         +3.9      0         0      170,350     14-scan-ports-rebuild
+14     tm_tile   sign-off     +11.2     0         +7.2      -         0      10,493      14-scan-ports-rebuild
+14     tm_core   route b      0.0       0         +7.7      0         0      170,250     14-scan-ports-rebuild
+14     tm_core   sign-off b   +3.1      0         +5.6      -         1,374  -           14-scan-ports-rebuild
+14     tm_core   route c      +1.1      0         +6.3      0         0      170,182     14-scan-ports-rebuild
+14     tm_core   sign-off c   +6.3      0         +6.0      -         1,350  -           14-scan-ports-rebuild
 =====  ========  ===========  ========  ========  ========  ========  =====  ==========  =====================
 
 Area is the synthesized cell area, or the placed design area with the SRAMs and

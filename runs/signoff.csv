@@ -1,19 +1,19 @@
 name,figure,value
 tm_core,bench_cycles,863
 tm_core,bench_tracks_per_mcycle,619113
-tm_core,cell_area_um2,20461
+tm_core,cell_area_um2,20547.4
 tm_core,core_area_um2,270156
 tm_core,die_area_um2,273489
 tm_core,excepted_endpoints,936
 tm_core,exceptions,21
-tm_core,hold_slack_ns,0.008072
+tm_core,hold_slack_ns,0.006025
 tm_core,max_delays_ns,24.6667
 tm_core,period_ns,0.66667
-tm_core,power_mw,204.817
-tm_core,setup_slack_ns,0.005716
-tm_core,synth_cells,93261
+tm_core,power_mw,205.979
+tm_core,setup_slack_ns,0.006274
+tm_core,synth_cells,92424
 tm_core,timed_endpoints,208813
-tm_core,wire_length_um,1.67872e+06
+tm_core,wire_length_um,1.6354e+06
 tm_tile,bench_cycles,863
 tm_tile,bench_tracks_per_mcycle,619113
 tm_tile,cell_area_um2,10492.7
