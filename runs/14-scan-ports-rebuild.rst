@@ -313,8 +313,9 @@ in ``doc/img``.
 
 - ``signoff run --release`` was not run on the top: a whole run takes two
   hours, and the top's layout had to be routed again after its first run
-  (section 6). Nor was it run on the tile: its run after the top's record
-  would have ended past this run's time.
+  (section 6). On the tile it ran after the top's record, from the checkout
+  of commit 7119c29 with layout 14c's build, and ended in SIGNOFF PASS (28
+  passed, the recorded figures among them, 25 min at ``-j 12``).
 - ``make signoff`` itself was not run end to end. Its steps ran from the
   fresh checkout one by one: ``make layout``, the whole sign-off of each
   level with ``--record`` (which ``make signoff`` leaves out), and the own
