@@ -19,13 +19,13 @@ set_propagated_clock [all_clocks]
 add_shift_mode
 
 # BIST mode as a mode of its own. The flow's mode leaves the enable
-# registers free, so no earlier stage times the paths that only the BIST
-# mode's constants open. Where one signal reaches two inputs of a gate, the
-# timer reads them as switching together, which the sign-off timer does not:
-# run 14's flat timing missed setup by 1.9 ps in BIST mode at SS on the read
-# of u_bank_5.rd_valid into the crossbar, through an OA222 whose B inputs
-# both carry it (48.7 ps for 40.9 with one input switching), where the
-# flow's mode read +6.2 ps. The swaps below are judged in all three modes.
+# registers free, so no earlier stage times BIST mode as sign-off and flat
+# timing do. The timer can read a gate's inputs as switching together, which
+# the sign-off timer does not, and which inputs it groups depends on the
+# mode's constants: run 14's flat timing missed setup by 1.9 ps in BIST mode
+# at SS on the read of u_bank_5.rd_valid into the crossbar, through an OA222
+# read so in BIST mode alone (48.7 ps for 40.9 ps in the functional mode).
+# The swaps below are judged in all three modes.
 proc add_bist_mode {} {
   set ::env(TIMING_MODE) bist
   read_sdc -mode bist $::env(SDC_FILE)
