@@ -20,12 +20,15 @@ The block is 603.9 x 452.9 um and the tile 115.0 x 137.7 um (run 14). The
 tile passed its whole sign-off with setup +11.2 ps at SS and hold +7.2 ps at
 FF (run 14). The top was rebuilt in run 14 after the RTL change that defined the hit
 loader's FIFO read, with the scan ports moved below the chains' ends, and
-the tile was rebuilt unchanged. The top's whole sign-off ended in SIGNOFF
-OPEN (run 14). Its timing passes in every mode, with setup +6.3 ps at SS and
-hold +6.0 ps at FF. M4 spacing at the SRAMs' pin edges fails and is listed
+the tile was rebuilt unchanged. In run 15 the top's last stage, run again
+on that routed database, judged BIST mode too and swapped six cells'
+thresholds. The top's whole sign-off ended in SIGNOFF OPEN (run 15). Its
+timing passes in every mode, with setup +6.6 ps at SS and hold +6.0 ps at
+FF. M4 spacing at the SRAMs' pin edges fails and is listed
 as the kit's, so the top is not signed off, and section 11 lists what is
 open. Figures marked with a run come from that run's record and reports.
-Those of run 14 are taken from the layouts of commit fa36787 (layout 14c).
+Those of run 14 are taken from the layouts of commit fa36787 (layout 14c),
+and those of run 15 from the layouts of commit f87c2d5.
 
 2 Ports
 =======
@@ -100,19 +103,20 @@ TT      485.2 ps               14
 FF      388.8 ps               14
 ======  =====================  =====
 
-Sign-off read 45.9 ps of skew among the top's own registers (run 14). Across
+Sign-off read 45.9 ps of skew among the top's own registers (runs 14 and 15). Across
 the hierarchy, the mean arrival of each tile's registers lies between 2.0 ps
 before (``u_tile_7``) and 29.0 ps after (``u_tile_5``) the top's mean at SS,
 and the skew over the register and SRAM clock pins of both levels is 73.2 ps
 at SS and 51 ps at FF, against a budget of 120 ps. Flat timing passes in
-every mode at both corners but one: setup +2.5 ps at SS and hold +5 ps at FF,
-and -1.9 ps of setup in BIST mode at SS on one path, where sign-off reads
-+6.3 ps (section 11; run 14).
+every mode at both corners, with setup +3.4 ps at SS and hold +5 ps at FF
+(run 15). Its timer reads some gates as switching on several inputs
+together, which sign-off's timer does not; run 14's layout missed by 1.9 ps
+so in BIST mode on one path that sign-off read at +6.3 ps.
 
 The registers behind the core_clk ports are clocked from the tree with no
 added delay. Sign-off found every one of them within 5 % of the period
 (33.3 ps) of the mean arrival in the functional, capture and BIST modes at
-every corner, at most 21.0 ps away at SS (run 14).
+every corner, at most 21.0 ps away at SS (runs 14 and 15).
 
 Every port budget counts from the clock arrival at one reference register. The
 constraints take the register that stays closest to the mean arrival over the
@@ -148,7 +152,7 @@ For a release just after a rising edge of its own clock, ``seed_ready`` and
 ``hit_ready`` rise after the third rising edge of core_clk that follows the
 release of ``core_rst_n``. ``ring_in_ready`` rises after the seventh rising
 edge of ring_clk that follows the release of ``ring_rst_n``. The gate-level
-reset run saw both edges on the final netlist (run 14). A core reset
+reset run saw both edges on the final netlist (runs 14 and 15). A core reset
 clears the configuration tables, which must then be written and committed
 again. ``trst_n`` resets the TAP alone and must be released with ``tms`` high.
 The tile's ``rst_n`` is driven inside the block and is not a pin of
@@ -291,7 +295,7 @@ tie. On the final netlist the BIST made 2,560 accesses at each of the 16 SRAMs
 and raised done at core edge 2,581 of the run. It passed clean SRAMs and
 reported SRAM 6 at address 200 for one injected fault, SRAM 11 at address 17
 for one fault in bank 3's second SRAM, SRAM 13 at address 44 first of three
-faults, and SRAM 9 at address 64 for a stuck address bit (run 14).
+faults, and SRAM 9 at address 64 for a stuck address bit (runs 14 and 15).
 
 8 Power
 =======
@@ -404,28 +408,30 @@ checkout first, so that commit made all of them. ``make handoff-check``
 compares the folder with its manifest and fails on a changed, missing or
 unlisted file.
 
-The views of run 14 were made with ``make handoff HANDOFF_RUN=run-14`` in
-the checkout of commit fa36787, from its layouts (layout 14c). The folder
-holds 30 views of both levels, the tile's GDS is the file that its sign-off
+The views of run 15 were made with ``make handoff HANDOFF_RUN=run-15`` in
+the checkout of commit f87c2d5, from its layouts. The folder holds 30 views
+of both levels, both GDS files are those that the levels' sign-off runs
 judged, and the check of the manifest found no problem. The manifest marks
-the tree as modified, because the layout run rewrites the committed
-pictures of the routed levels. The top's hold session found hold met on
-the extracted wires, so the top's netlist holds no buffers from it.
+the tree as modified: the run's record, a comment change in the last
+layout stage and the rewritten picture of the routed top were not yet
+committed. The top's last stage swapped six cells' thresholds and found
+hold met on the extracted wires, so the top's netlist holds no buffers from
+it.
 
 11 Open items
 =============
 
-The items below are open at run 14. The first two are listed with their
+The items below are open at run 15. The first three are listed with their
 figures in the project's pending list.
 
 - The top's sign-off fails M4 line-end spacing (M4.S.2) at the SRAMs' pin
-  edges, with 1,350 markers (1,400 in run 13). Every one lies between a
-  signal pin and an M4 supply rail of one SRAM, 24 nm apart as the kit's
-  abstract draws them, with no design wire in the gap. The item is listed as
+  edges, with 1,350 markers (run 15, as in run 14; 1,400 in run 13). Every
+  one lies between a signal pin and an M4 supply rail of one SRAM, 24 nm
+  apart as the kit's abstract draws them, with no design wire in the gap. The item is listed as
   the kit's, and it leaves the top open.
 - Scan-only wire is 4.95 % of the tile's routed wire (the enable 4.16 %, the
-  chains 0.79 %), against 4 %. The top's is 3.93 % (run 14).
-- Flat timing across the hierarchy misses setup by 1.9 ps in BIST mode at
-  SS, on a path from bank 5's read-valid register to a crossbar word
-  register, where sign-off reads +6.3 ps; one OA222 cell on it takes 7.8 ps
-  more in the flat session (run 14).
+  chains 0.79 %), against 4 %. The top's is 3.93 % (runs 14 and 15).
+- The flow's slack differs from sign-off's by 5.7 ps at SS on one hold end
+  of the 40 compared (``u_merge.out_valid_q`` from ``result_ready``), on
+  the pessimistic side: the flow's timer reads the path's gates as
+  switching on several inputs together. 1.3 ps at FF (run 15).

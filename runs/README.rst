@@ -64,6 +64,8 @@ Run    Level     Stage        WNS (ps)  TNS (ns)  Hold      Overflow  DRC    Are
 14     tm_core   sign-off b   +3.1      0         +5.6      -         1,374  -           14-scan-ports-rebuild
 14     tm_core   route c      +1.1      0         +6.3      0         0      170,182     14-scan-ports-rebuild
 14     tm_core   sign-off c   +6.3      0         +6.0      -         1,350  -           14-scan-ports-rebuild
+15     tm_core   route, ECOs  +6.8      0         +4.8      0         0      170,182     15-bist-mode-swaps
+15     tm_core   sign-off     +6.6      0         +6.0      -         1,350  -           15-bist-mode-swaps
 =====  ========  ===========  ========  ========  ========  ========  =====  ==========  =====================
 
 Area is the synthesized cell area, or the placed design area with the SRAMs and

@@ -9,8 +9,8 @@ tm_core,exceptions,21
 tm_core,hold_slack_ns,0.006025
 tm_core,max_delays_ns,24.6667
 tm_core,period_ns,0.66667
-tm_core,power_mw,205.979
-tm_core,setup_slack_ns,0.006274
+tm_core,power_mw,205.98
+tm_core,setup_slack_ns,0.006633
 tm_core,synth_cells,92424
 tm_core,timed_endpoints,208813
 tm_core,wire_length_um,1.6354e+06
