@@ -2,6 +2,11 @@
 # Makefile - synthesis and layout of tm_tile and tm_core
 # ============================================================================
 
+# Layouts repeat exactly only at a fixed thread count. Every recorded run
+# was made at 7, so builds default to that count, CI's and `make signoff`
+# among them, unless the command line gives another.
+THREADS ?= 7
+
 include tools/tools.mk
 include tools/sim.mk
 -include mk/ci.mk
