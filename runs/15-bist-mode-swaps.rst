@@ -40,8 +40,7 @@ alone. With that reading turned off in the same session the path read
 layout tool's timer with the reading on, so the miss is the margin that
 the path lacks if the gate's inputs do switch together, which sign-off
 does not model. Which inputs the timer groups depends on the mode's
-constants: in the flow's mode and the functional mode it read the cell at
-40.9 ps.
+constants: in the functional mode it read the cell at 40.9 ps.
 
 No stage of the flow timed BIST mode. Placement, the tree, routing and the
 ECO stages repair the flow's own mode (scan ports and enable registers
@@ -164,8 +163,9 @@ Bad cases                  reset, one bit and address cases fail as        pass
 Chain lengths              48 chains of 2,420 to 2,421, tile 6 of 1,928    pass
                            and 1,929, 0 differences from the definitions
 Tile scan flush            6 chains, lengths 1,928 to 1,929                pass
-Top scan flush             stopped by the memory guard while sign-off      not run
-                           ran with ``--release``; to be run after it
+Top scan flush             48 chains of 2,420 and 2,421, 2,485 cycles,     pass
+                           0 mismatches (run after the release run; a
+                           first start was stopped by the memory guard)
 Chain bad cases            a bypassed and a swapped tile chain fail the    pass
                            length check and the flush (33 and 64
                            mismatches)
@@ -221,8 +221,23 @@ not committed yet).
 5 Not done and weaknesses
 =========================
 
-- ``signoff run --release`` on the top started after the record run, on
-  the same build; its result is not in this record yet.
+- ``signoff run --release`` on the top ran after the record run, on the
+  same build and layout (2 h 0 min at ``-j 10``), and ended in SIGNOFF FAIL:
+  every check passed, the recorded figures among them, but drc, whose
+  M4.S.2 item the release bars do not let stay open:
+
+  .. code-block:: text
+
+     FAIL  drc          3 of 4 items passed, 3150 s
+             fail rule/M4.S.2: 1350 of 'Min. horizontal spacing between M4 : 40nm'
+     PASS  record       17 of 17 items passed, 0 s
+     SIGNOFF FAIL tm_core (not signed off): 29 passed; failed: drc
+
+  On the tile it ended in SIGNOFF PASS (run 14).
+- Builds ran at 7 threads on the command line, while a plain ``make``, CI
+  and ``make signoff`` took the default of 8 and so built layouts that no
+  run had judged. The Makefile now defaults to 7 (commit c15cd44); a plain
+  ``make layout`` on this build then reran no stage.
 - ``make signoff`` was not run end to end; its steps ran one by one on
   layout 15 (the top's final stage from run 14's routed database, not from
   an empty build folder). Run 14 built both levels from an empty folder.
@@ -235,6 +250,11 @@ not committed yet).
   (placement, tree, route) judge the flow's mode and shift mode only, so a
   BIST-mode path of that kind is first seen in the last stage, where only
   threshold swaps mend it.
+- ``flow/eco_hold.tcl`` repeats the swap stage's outline check of
+  ``flow/eco.tcl`` and the mode set-up of ``flow/corners.tcl`` (BIST mode
+  beside shift mode). Moving them into shared procedures changes files that
+  every layout stage of both levels is stamped with, so it waits for the
+  next layout run.
 - Carried over from run 14: hold buffers at 6.49 % of the top's cell area
   (12,519 on chain links); the date guards of the scan and flat-timing
   checks (``mk/scan.mk``, ``mk/flat.mk``); ``test=bist_skip`` offers the
