@@ -13,7 +13,7 @@ CI_STEPS  = tools lock \
   $(foreach level,$(CI_LEVELS),early-$(level) floorplan-$(level) chains-$(level)) \
   floorplan-bad bumps bumps-bad \
   $(foreach level,$(CI_LEVELS),equivalence-$(level)) \
-  $(foreach level,$(CI_LEVELS),route-$(level) targets-$(level)) targets-bad \
+  $(foreach level,$(CI_LEVELS),route-$(level) targets-$(level)) targets-bad targets-listed-bad \
   flat-timing flat-bad gatesim gatesim-bad
 
 ci: $(addprefix ci-,$(CI_STEPS))
@@ -21,14 +21,17 @@ ci: $(addprefix ci-,$(CI_STEPS))
 ci-steps:
 	@echo $(CI_STEPS)
 
-# Runs a step and leaves its verdict in CI_DIR: pass, fail, or open where a
-# row of signoff/pending names the step. $(1) step, $(2) command.
+# A failed step is open where signoff/pending lists it. $(1) step, $(2) log.
+ci_listed = grep -qs '^$(1)[[:space:]]' signoff/pending
+
+# Runs a step and leaves its verdict in CI_DIR: pass, fail, or open.
+# $(1) step, $(2) command.
 define ci_step
 	@mkdir -p $(CI_DIR)
 	@rm -f $(CI_DIR)/$(1).result
 	@if $(2) > $(CI_DIR)/$(1).log 2>&1; then \
 	  echo pass > $(CI_DIR)/$(1).result; \
-	elif grep -qs '^$(1)[[:space:]]' signoff/pending; then \
+	elif $(call ci_listed,$(1),$(CI_DIR)/$(1).log); then \
 	  echo open > $(CI_DIR)/$(1).result; \
 	else \
 	  echo fail > $(CI_DIR)/$(1).result; \
@@ -149,6 +152,21 @@ ci-targets-tm_tile ci-targets-tm_core: ci-targets-%: ci-route-%
 
 ci-targets-bad:
 	$(call ci_step,targets-bad,$(MAKE) --no-print-directory targets-bad)
+
+# A tile that misses the SLVT share besides the scan-only wire must fail the
+# tile's step while signoff/pending lists the scan-only wire alone
+CI_LISTED_BAD = $(CI_DIR)/targets-listed-bad.tile
+
+ci-targets-listed-bad:
+	$(call ci_step,targets-listed-bad,sh -c 'env LEVEL=tm_tile DEF_FILE=$(TARGETS_BAD)/tm_tile_slvt.def LEF_FILES="$(CELL_LEFS)" \
+	  SDC_FILE=constraints/tm_tile.sdc $(TARGETS_OPENROAD) scripts/check_targets.tcl > $(CI_LISTED_BAD) 2>&1 \
+	  && { echo "the check passed a bad layout"; exit 1; }; \
+	  grep -v "^\[" $(CI_LISTED_BAD); \
+	  grep -qx "tm_tile targets: 2 failed" $(CI_LISTED_BAD) || { echo "2 failures expected"; exit 1; }; \
+	  if $(call ci_listed,targets-tm_tile,$(CI_LISTED_BAD)); then \
+	    echo "verdict open: the unlisted SLVT miss would pass the tile step"; exit 1; \
+	  fi; \
+	  echo "verdict fail"')
 
 # Flat timing and the gate-level simulations read both routed levels
 ci-flat-timing ci-flat-bad ci-gatesim ci-gatesim-bad: ci-route-tm_tile ci-route-tm_core
