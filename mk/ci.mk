@@ -21,8 +21,9 @@ ci: $(addprefix ci-,$(CI_STEPS))
 ci-steps:
 	@echo $(CI_STEPS)
 
-# A failed step is open where signoff/pending lists it. $(1) step, $(2) log.
-ci_listed = grep -qs '^$(1)[[:space:]]' signoff/pending
+# A failed step is open where signoff/pending lists every item that it
+# failed, as STEP/ITEM. $(1) step, $(2) log.
+ci_listed = python3 scripts/pending_items.py $(1) $(2) signoff/pending
 
 # Runs a step and leaves its verdict in CI_DIR: pass, fail, or open.
 # $(1) step, $(2) command.
