@@ -158,6 +158,11 @@ again. ``trst_n`` resets the TAP alone and must be released with ``tms`` high.
 The tile's ``rst_n`` is driven inside the block and is not a pin of
 ``tm_core``. In test mode the synchronized resets are held inactive.
 
+Test mode is a register of the TAP. It can come up set at power-up, and with
+tck idle only ``trst_n`` clears it. ``trst_n`` must therefore be asserted at
+power-up, no later than ``core_rst_n`` and ``ring_rst_n``, and held low where
+no JTAG master drives it.
+
 5 Test modes and the TAP
 ========================
 
@@ -264,10 +269,11 @@ and read through the TAP, and a run goes as follows.
    numbered 1 to 8 ahead of the stop event, or with another number while the
    stop event is open, is not taken. It waits at the port, and the stream's
    open event is closed inside the core in its place. Then both ready
-   outputs stay low, and the accepted seeds are matched and their results
-   leave. Seeds of a stop event for which no hit event was closed get
-   event_error, and a stream that neither closes the stop event nor offers a
-   beat beyond it holds the run off.
+   outputs stay low. The run starts once every accepted seed is matched and
+   its result has left the tiles, and results still at the merge leave during
+   or after the run. Seeds of a stop event for which no hit event was closed
+   get event_error, and a stream that neither closes the stop event nor
+   offers a beat beyond it holds the run off.
 3. The BIST takes the SRAMs for 2,560 cycles (1.71 us). Bit 3 of the top
    node's status register reads 1 while it owns them.
 4. Load BIST_STATUS and read its 16 bits until done is 1.

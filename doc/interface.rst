@@ -233,23 +233,26 @@ holds 8 bytes and the return FIFO 16, so with ``ring_out`` not read an empty
 ring takes 25 bytes on ``ring_in``, the last into the ``ring_out`` register,
 before ``ring_in_ready`` drops.
 
-Every frame leaves on ``ring_out`` after it has passed every node. Writes and
-commits leave as they came. A read leaves as operation 11 with the addressed
-node's shadow value, or the live value of a status register, and 0 for an
-address that the node does not have. A frame addressed to no node, including a
-read of node 15, leaves unchanged. A write to an address that the node does not
-have changes nothing.
+Every frame leaves on ``ring_out`` after it has passed every node. Writes,
+commits and read responses that arrive on ``ring_in`` leave as they came. A
+read leaves as operation 11 with the addressed node's shadow value, or the live
+value of a status register, and 0 for an address that the node does not have.
+A frame addressed to no node, including a read of node 15, leaves unchanged. A
+write to an address that the node does not have changes nothing.
 
-After reset a node ignores bytes until one with the first flag arrives. A byte
-with the first flag in the middle of a frame drops the unfinished frame, which
-then has no effect. Its bytes already forwarded stay forwarded, so the host may
-see a partial frame on ``ring_out`` and must discard it.
+After reset a node forwards bytes unchanged and otherwise ignores them until
+one with the first flag arrives. A byte with the first flag in the middle of a
+frame drops the unfinished frame, which then has no effect. Its bytes already
+forwarded stay forwarded, so the host may see a partial frame on ``ring_out``
+and must discard it.
 
 6 Registers
 ===========
 
 Every register is 16 bits wide. Writable registers have a shadow copy, which
-writes and reads use, and an active copy, which the function uses.
+writes and reads use, and an active copy, which the function uses. In a
+register with bits 11:0 used, bits 15:12 are stored and read back but have no
+effect.
 
 6.1 Top node
 ------------
@@ -297,7 +300,8 @@ Address  Name       Access  Use                                          Reset
 0x05     chi2max    rw      chi-square cut, bits 11:0 used               0x0FFF
 0x06     kslope     rw      slope scale, unsigned Q2.14                  0x5762
 0x07     kq         rw      q/p scale, signed                            0x0100
-0x80     status     r       bit 0 busy                                   0
+0x80     status     r       bit 0 busy, 1 while the tile holds a track   0
+                            or a result that has not left it
 =======  =========  ======  ===========================================  ========
 
 The reset values match layers at 2,300, 2,350, 2,550 and 2,600 mm and a window
@@ -340,7 +344,7 @@ Code    Instruction   Data register            Effect
 ======  ============  =======================  ====================================
 0001    IDCODE        32 bits, 0x10C01001      reset instruction
 0010    SCAN_MODE     bypass, 1 bit            test mode while current
-0011    BIST_CTRL     1 bit                    Update-DR with 1 requests a BIST run
+0011    BIST_CTRL     1 bit, captures 0        Update-DR with 1 requests a BIST run
 0100    BIST_STATUS   16 bits                  read the BIST result
 1111    BYPASS        1 bit                    also every other code
 ======  ============  =======================  ====================================
@@ -359,8 +363,8 @@ Bits    Field
 ======  =================================================================
 
 done and fail stay until the next BIST request or a core reset. The fields are
-held stable while done is set. A request while a run is in progress has no
-effect.
+held stable while done is set, and bits 5:2 and 13:6 read 0 when fail is 0.
+A request while a run is in progress has no effect.
 
 9 Tile
 ======
@@ -468,22 +472,27 @@ resource or their order could matter.
        on when the frame arrives.
    * - BIST request against traffic
      - The stop event is the newest event that either stream had started when
-       the request was taken. Each stream keeps accepting the beats of the stop
-       event and of older events that it has still to complete. While it does,
-       ``seed_ready`` and ``hit_ready`` rise only after a beat has been offered
-       for two cycles with ready low, so they are high in at most one cycle of
-       three, and a sender must raise valid without waiting for ready. A beat
-       numbered 1 to 8 ahead of the stop event, or with another number while
-       the stop event is open, is not taken. It waits at the port, and the
-       stream's open event is closed as that beat would have closed it. Once a
-       stream has closed the stop event or has a beat waiting, its ready stays
-       low. All accepted seeds are matched and their results leave, and only
-       then is the BIST given the SRAMs. Seeds of a stop event for which no hit
-       event was closed get event_error. When the BIST is done, event,
-       sector-index and dispatch state are cleared and the ports become ready.
-       A waiting beat is then taken as the first beat of a new event, and event
-       numbers are checked afresh. A stream that neither closes the stop event
-       nor offers a beat beyond it holds the run off.
+       the request was taken. When neither stream has started an event since
+       reset or the last run, there is no stop event, both ready outputs stay
+       low, and the run starts once the core has drained. Each stream keeps
+       accepting the beats of the stop event and of older events that it has
+       still to complete. While it does, ``seed_ready`` and ``hit_ready`` rise
+       only after a beat has been offered for two cycles with ready low, so
+       they are high in at most one cycle of three, and a sender must raise
+       valid without waiting for ready. A beat numbered 1 to 8 ahead of the
+       stop event, or with another number while the stop event is open, is not
+       taken. It waits at the port, and the stream's open event is closed as
+       that beat would have closed it. Once a stream has closed the stop event
+       or has a beat waiting, its ready stays low. While the request waits, the
+       event numbers of each stream must step forward, and the two streams must
+       be fewer than 8 events apart. The BIST is given the SRAMs once every
+       accepted seed is matched and its result has left the tiles. Results
+       still at the merge leave during or after the run. Seeds of a stop event
+       for which no hit event was closed get event_error. When the BIST is
+       done, event, sector-index and dispatch state are cleared and the ports
+       become ready. A waiting beat is then taken as the first beat of a new
+       event, and event numbers are checked afresh. A stream that neither
+       closes the stop event nor offers a beat beyond it holds the run off.
    * - Results of different tiles
      - The order across tiles is free. Results of one tile leave in seed order.
        The merge serves the waiting tiles in turn, so a waiting tile is passed
@@ -514,7 +523,12 @@ resource or their order could matter.
 Each reset is asserted asynchronously, and its minimum length is given in the
 *Track matcher core specification*, section 11. From the assertion on, the
 ports behind the reset neither accept nor offer a transfer, even with the clock
-stopped. For a release placed just after a rising edge of its own clock,
+stopped. ``trst_n`` must be asserted at power-up, no later than
+``core_rst_n`` and ``ring_rst_n``, and held low where no JTAG master drives
+it, because test mode can come up set and then holds the other two resets
+inactive.
+
+For a release placed just after a rising edge of its own clock,
 ``seed_ready`` and ``hit_ready`` rise after the third rising edge of core_clk
 that follows the release of core_rst_n, and ``ring_in_ready`` rises after the
 seventh rising edge of ring_clk that follows the release of ring_rst_n and after
@@ -533,17 +547,20 @@ ports is listed below.
        again only after the synchronized release. Seeds, hits and
        results in the core are lost, and no result is given for an accepted seed
        whose result had not left. The registers return to their reset values. Both
-       ring FIFOs are cleared, so ``ring_in_ready`` and ``ring_out_valid`` are low
-       until both domains are out of reset, and frames in them are lost. BIST
-       status is cleared. The TAP keeps its state and instruction. The first
-       transfer after the release starts a new event on each stream.
+       ring FIFOs are cleared, and frames in them are lost. ``ring_in_ready`` and
+       ``ring_out_valid`` drop at the assertion of either reset and stay low
+       until both domains are out of reset. BIST status is cleared. The TAP
+       keeps its state and instruction. The first transfer after the release
+       starts a new event on each stream.
    * - ring_rst_n
      - Both ring FIFOs are cleared, with ``ring_in_ready`` and ``ring_out_valid``
-       low until both domains are out of reset. The bytes in the FIFOs are lost. A
-       frame cut short applies nothing, and the first complete frame after the
-       release is handled normally. A commit whose first byte already waits at
-       the top node is carried out. The streams and the registers are not
-       affected.
+       low until both domains are out of reset. The bytes in the FIFOs are lost.
+       After the release the host must begin with a new frame, because the nodes
+       keep their state over a ring reset and join later bytes without the first
+       flag to a frame whose first bytes they hold. A frame cut short then
+       applies nothing, and the first complete frame after the release is
+       handled normally. A commit whose first byte already waits at the top
+       node is carried out. The streams and the registers are not affected.
    * - trst_n
      - The TAP goes to Test-Logic-Reset with IDCODE in the instruction register,
        and test mode ends. Function is not affected. A BIST run in progress

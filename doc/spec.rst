@@ -563,28 +563,32 @@ flop of its own, so a fault in either copy of a bank is seen. The first failing
 SRAM (earliest cycle, then lowest number) and its address are kept.
 
 A BIST request first quiesces the core. Both input streams complete the newest
-event that either has started, and the tiles drain and their results leave.
-Only then does the BIST take the SRAMs. When it is done, the event state, the
-sector index and the dispatch state are cleared before the ports are ready
-again, so traffic restarts with a new event. The BIST is started and read
+event that either has started, and the BIST takes the SRAMs once every
+accepted seed is matched and its result has left the tiles. Results still at
+the merge leave during or after the run. When the BIST is done, the event
+state, the sector index and the dispatch state are cleared before the ports are
+ready again, so traffic restarts with a new event. The BIST is started and read
 through the TAP.
 
 The stop event is the newest event that either stream had started when the
-request was taken. While the request waits for the streams, each port register
-loads the pins in every cycle, and ``seed_ready`` or ``hit_ready`` rises only
-for a beat that the register showed while ready was low. Ready is therefore
-high in at most one cycle of three, and no beat is taken before it has been
-judged. Beats of the stop event, and of older events that the stream has still
-to complete, are taken. A beat numbered ahead of the stop event, or with
-another number while the stop event is open, is not taken and waits at the
-port. The stream's open event, if it has one, is then closed inside the core as
-the changed number would have closed it, by a closing beat written to the FIFO
-(an empty-event seed beat, or a hit beat without hits and with ``hit_last``).
-Once a stream has closed the stop event or has a beat waiting, its ready stays
-low until the ports open after the run, and the waiting beat is then taken as
-the first beat of a new event. Seeds of a stop event that the hits passed over
-find no hit event and get event_error, as the waiting hit beat would have given
-them.
+request was taken. When neither stream has started an event since reset or the
+last run, there is no stop event, and the run starts once the core has drained.
+While the request waits for the streams, each port register loads the pins in
+every cycle, and ``seed_ready`` or ``hit_ready`` rises only for a beat that the
+register showed while ready was low. Ready is therefore high in at most one
+cycle of three, and no beat is taken before it has been judged. Beats of the
+stop event, and of older events that the stream has still to complete, are
+taken. A beat numbered ahead of the stop event, or with another number while
+the stop event is open, is not taken and waits at the port. The stream's open
+event, if it has one, is then closed inside the core as the changed number
+would have closed it, by a closing beat written to the FIFO (an empty-event
+seed beat, or a hit beat without hits and with ``hit_last``). Once a stream has
+closed the stop event or has a beat waiting, its ready stays low until the
+ports open after the run, and the waiting beat is then taken as the first beat
+of a new event. Seeds of a stop event that the hits passed over find no hit
+event and get event_error, as the waiting hit beat would have given them.
+During the wait, the event numbers of each stream must step forward, and the
+two streams must be fewer than 8 events apart.
 
 14.3 TAP
 --------
