@@ -75,10 +75,14 @@ proc hold_registers {pattern value} {
 # functional clocks run.
 hold_registers *u_tap*test_mode* [expr {$mode in {shift capture}}]
 
-if {$mode ne "flow"} {
-  # Scan flops take SI only in shift mode
-  set_case_analysis [expr {$mode eq "shift"}] [get_ports scan_en]
+# Scan flops take D in these modes. In shift mode scan_en is left free, so
+# that its own paths are timed (see the scan section) and the D paths with
+# them.
+if {$mode in {func capture bist}} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
+if {$mode ne "flow"} {
   # BIST owns the SRAMs in bist mode alone. Scan loads any value into the
   # enable registers, so shift and capture leave them free.
   if {$mode in {func bist}} {
@@ -141,6 +145,15 @@ set_input_delay  {*}$core_outside -max $scan_budget [get_ports scan_in*]
 set_input_delay  {*}$core_outside -min 0            [get_ports scan_in*]
 set_output_delay {*}$core_outside -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0            [get_ports scan_out*]
+
+# scan_en changes only between shift and capture, with the clock at the
+# shift period, and must settle at every scan flop, clock gate and tile
+# before the next edge. The tester gets the scan ports' 30 % for it in shift
+# mode, the one mode that leaves it free.
+if {$mode eq "shift"} {
+  set_input_delay {*}$core_outside -max $scan_budget [get_ports scan_en]
+  set_input_delay {*}$core_outside -min 0            [get_ports scan_en]
+}
 
 if {$mode ne "shift"} {
   # Scan ports carry data only while shifting, and the tester holds scan_in

@@ -39,9 +39,10 @@ set_timing_derate -late  -net_delay  1.05
 # Case analysis
 # ----------------------------------------------------------------------------
 
-if {$mode ne "flow"} {
-  # Scan flops take SI only in shift mode
-  set_case_analysis [expr {$mode eq "shift"}] [get_ports scan_en]
+# Scan flops take D in these modes. In shift mode scan_en is left free, so
+# that its own paths are timed (see Scan below) and the D paths with them.
+if {$mode in {func capture bist}} {
+  set_case_analysis 0 [get_ports scan_en]
 }
 
 # ----------------------------------------------------------------------------
@@ -103,6 +104,14 @@ set_input_delay  {*}$outside -max $edge_budget           [get_ports scan_in*]
 set_input_delay  {*}$outside -min 0                      [get_ports scan_in*]
 set_output_delay {*}$outside -max [expr {0.3 * $period}] [get_ports scan_out*]
 set_output_delay {*}$outside -min 0                      [get_ports scan_out*]
+
+# scan_en changes only between shift and capture, with the clock at the
+# shift period, and must settle at every scan flop before the next edge. It
+# gets the budget of scan_in in shift mode, the one mode that leaves it free.
+if {$mode eq "shift"} {
+  set_input_delay {*}$outside -max $edge_budget [get_ports scan_en]
+  set_input_delay {*}$outside -min 0            [get_ports scan_en]
+}
 
 if {$mode ne "shift"} {
   # Scan ports carry data only while shifting, and the tester holds scan_in

@@ -85,8 +85,9 @@ output_ns = [0.0, 4.0]
 
 # Tester pins, timed while shifting. Each chain leaves its tile through a
 # lockup latch that opens on the falling edge, which leaves 30 % to the tester.
+# scan_en has the same budget, and is free only in shift mode.
 [[timing.port]]
-name       = ["scan_in*", "scan_out*"]
+name       = ["scan_in*", "scan_out*", "scan_en"]
 input_pct  = [0, 30]
 output_pct = [0, 30]
 
