@@ -82,7 +82,8 @@ flat-timing: $(FLAT_DIR)/summary.txt
 
 # The check must stop on a tile SPEF cut after its first net and on one
 # without the net of the tile's clock port, and must fail the skew of a good
-# layout against a limit of 10 ps
+# layout against a limit of 10 ps and scan_en against a budget of 9.99 ns,
+# which leaves its tree 10 ps
 FLAT_BAD = $(FLAT_DIR)/bad
 
 flat-bad: $(FLAT_INPUTS) scripts/flat_timing.tcl constraints/tm_core.sdc
@@ -102,4 +103,10 @@ flat-bad: $(FLAT_INPUTS) scripts/flat_timing.tcl constraints/tm_core.sdc
 	  echo "a skew limit of 10 ps passed"; exit 1; \
 	fi
 	grep -E '^flat misses: .*skew [0-9.]+ ps over 10.0' $(FLAT_BAD)/skew_limit.log
+	sed 's/-max $$scan_budget \(\[get_ports scan_en\]\)/-max 9990 \1/' constraints/tm_core.sdc > $(FLAT_BAD)/tm_core_scan_en.sdc
+	grep -q -- '-max 9990 \[get_ports scan_en\]' $(FLAT_BAD)/tm_core_scan_en.sdc
+	if $(call flat_run,shift,SS,SDC_FILE=$(FLAT_BAD)/tm_core_scan_en.sdc) > $(FLAT_BAD)/scan_en_budget.log 2>&1; then \
+	  echo "a scan_en budget of 9.99 ns passed"; exit 1; \
+	fi
+	grep -E '^scan_en (rise|fall): setup -' $(FLAT_BAD)/scan_en_budget.log
 	@echo "flat-bad: every bad input failed as expected"

@@ -269,6 +269,37 @@ puts "\n==== hold, worst paths of each group ($mode, $corner)"
 report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 1
 
 # ----------------------------------------------------------------------------
+# scan_en
+# ----------------------------------------------------------------------------
+
+# In shift mode scan_en must reach every scan flop, clock gate and tile pin
+# within its budget. The lead is how long before the next rising edge at the
+# reference register a change of either edge must be made at the port: the
+# period less the input delay and the setup slack.
+set scan_en_line ""
+if {$mode eq "shift"} {
+  if {![info exists ::scan_budget]} {
+    fail "the constraints set no scan_budget"
+  }
+  set period [get_property [get_clocks core_clk] period]
+  foreach edge {rise fall} {
+    set figures {}
+    foreach side {max min} {
+      set ends [find_timing_paths -path_delay $side -${edge}_from [get_ports scan_en] -group_path_count 1]
+      if {![llength $ends]} {
+        fail "a scan_en $edge reaches no timed endpoint ($side)"
+      }
+      set end [lindex $ends 0]
+      lappend figures [get_property $end slack] [get_full_name [get_property $end endpoint]]
+    }
+    lassign $figures setup setup_end hold hold_end
+    append scan_en_line [format "\nscan_en %s: setup %.1f ps at %s, hold %.1f ps at %s, lead %.3f ns" \
+      $edge $setup $setup_end $hold $hold_end [expr {($period - $::scan_budget - $setup) / 1000.0}]]
+  }
+  puts "\n==== scan_en ($mode, $corner)$scan_en_line"
+}
+
+# ----------------------------------------------------------------------------
 # core_clk skew across the hierarchy
 # ----------------------------------------------------------------------------
 
