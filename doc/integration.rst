@@ -16,19 +16,14 @@ copies of the hardened tile ``tm_tile``, placed in two rows, and 16 SRAMs
 and the registers are specified in the *Track matcher core specification* and
 the *Track matcher core interface*.
 
-The block is 603.9 x 452.9 um and the tile 115.0 x 137.7 um (run 14). The
-tile passed its whole sign-off with setup +11.2 ps at SS and hold +7.2 ps at
-FF (run 14). The top was rebuilt in run 14 after the RTL change that defined the hit
-loader's FIFO read, with the scan ports moved below the chains' ends, and
-the tile was rebuilt unchanged. In run 15 the top's last stage, run again
-on that routed database, judged BIST mode too and swapped six cells'
-thresholds. The top's whole sign-off ended in SIGNOFF OPEN (run 15). Its
-timing passes in every mode, with setup +6.6 ps at SS and hold +6.0 ps at
-FF. M4 spacing at the SRAMs' pin edges fails and is listed
-as the kit's, so the top is not signed off, and section 11 lists what is
-open. Figures marked with a run come from that run's record and reports.
-Those of run 14 are taken from the layouts of commit fa36787 (layout 14c),
-and those of run 15 from the layouts of commit f87c2d5.
+The block is 603.9 x 452.9 um and the tile 115.0 x 137.7 um. Both levels
+were laid out from an empty build folder in run 16. The tile passed its whole sign-off with setup
++9.5 ps at SS and hold +5.9 ps at FF (run 16). The top's timing passes in
+every mode, with setup +1.9 ps at SS and hold +2.4 ps at FF (run 16). M4
+spacing at the SRAMs' pin edges fails and is listed as the kit's, so the top
+is not signed off, and section 11 lists what is open. Figures marked with a
+run come from that run's record and reports. Those of run 16 are taken from
+the layouts of commit 4eb35f0, and older ones from the run's own layout.
 
 2 Ports
 =======
@@ -59,7 +54,9 @@ Scan           ``scan_en``, ``scan_in``,        core_clk  south   M5     30 % of
 PLL keep-out, with ``core_rst_n`` beside it and the result port below them.
 ``tdo`` and ``tdo_en`` change on the falling edge of tck, and their 10 ns count
 to that edge. The budgets hold in every mode, and the scan budget applies while
-shifting.
+shifting. ``scan_en`` changes only between shift and capture, and it is timed
+in shift mode, the one mode that leaves it free, to every scan flop, clock
+gate and tile. Section 6 gives the time that it needs before the next edge.
 
 Every core_clk data input goes into a register through at most one gate, and
 ``seed_ready`` and ``hit_ready`` come from registered state alone. Either ready
@@ -81,6 +78,7 @@ and the north row is mirrored (MX), so its ports face south. ``core_clk`` sits
 in the middle of that edge, where the top's clock trunk reaches it. A tile port
 path gets 60 % of the period (400 ps) outside the tile and 40 % inside it,
 except ``scan_out``, whose lockup latch leaves 30 % of the period outside.
+``scan_en`` has the same 60 % of the shift period, in shift mode only.
 
 3 Clock and port timing
 =======================
@@ -91,32 +89,32 @@ except ``scan_out``, whose lockup latch leaves 30 % of the period outside.
 between them is inside the block.
 
 The insertion delay of ``core_clk`` to the top's registers, as sign-off
-measured it on run 14's layout, is listed below as the mean arrival after the
+measured it on run 16's layout, is listed below as the mean arrival after the
 ``core_clk`` pin. Sign-off drives the pin with a ``BUFx4_ASAP7_75t_R``, and the
 figures include that cell's delay, 31.0 ps at SS in run 12.
 
 ======  =====================  =====
 Corner  Mean register arrival  Run
 ======  =====================  =====
-SS      650.0 ps               14
-TT      485.2 ps               14
-FF      388.8 ps               14
+SS      522.7 ps               16
+TT      406.4 ps               16
+FF      345.4 ps               16
 ======  =====================  =====
 
-Sign-off read 45.9 ps of skew among the top's own registers (runs 14 and 15). Across
-the hierarchy, the mean arrival of each tile's registers lies between 2.0 ps
-before (``u_tile_7``) and 29.0 ps after (``u_tile_5``) the top's mean at SS,
-and the skew over the register and SRAM clock pins of both levels is 73.2 ps
-at SS and 51 ps at FF, against a budget of 120 ps. Flat timing passes in
-every mode at both corners, with setup +3.4 ps at SS and hold +5 ps at FF
-(run 15). Its timer reads some gates as switching on several inputs
-together, which sign-off's timer does not; run 14's layout missed by 1.9 ps
-so in BIST mode on one path that sign-off read at +6.3 ps.
+Sign-off read 57.2 ps of skew among the top's own registers (run 16). Across
+the hierarchy, the mean arrival of each tile's registers lies between 16.7 ps
+(``u_tile_1``) and 49.8 ps (``u_tile_4``) after the top's mean at SS, and
+the skew over the register and SRAM clock pins of both levels is 82.7 ps at
+SS and 46.0 ps at FF, against a budget of 120 ps. Flat timing passes in
+every mode at both corners, with setup +3 ps at SS and hold +3 ps at FF
+(run 16). Its timer reads some gates as switching on several inputs
+together, which sign-off's timer does not, so it can be the pessimistic
+side.
 
 The registers behind the core_clk ports are clocked from the tree with no
 added delay. Sign-off found every one of them within 5 % of the period
-(33.3 ps) of the mean arrival in the functional, capture and BIST modes at
-every corner, at most 21.0 ps away at SS (runs 14 and 15).
+(33.3 ps) of the mean arrival in every mode at every corner, at most
+26.1 ps away (run 16).
 
 Every port budget counts from the clock arrival at one reference register. The
 constraints take the register that stays closest to the mean arrival over the
@@ -241,9 +239,16 @@ Load and unload        ``scan_en`` 1 for 2,421 cycles, the longest chain
 scan_in                stable from 3 ns after a rising edge to the next rising edge
 scan_out               changes after the falling edge, valid from 3 ns before the next
                        rising edge until at least that edge
+scan_en                changes from a rising edge to 3 ns after it, and at least 1.65 ns
+                       before the first shift edge or 1.58 ns before the launch edge
 Polarity               a bit leaves inverted when its chain's length is odd
 Capture                ``scan_en`` 0, then launch and capture at core_clk's period
 =====================  ================================================================
+
+The times of ``scan_en`` before the next edge are those that flat timing
+supports at SS in shift mode (run 16): the period less the input delay and
+the worst setup slack of each edge, which both lie at a tile's clock gate.
+Its hold is met by 62 ps at FF for a change at the rising edge.
 
 A bit applied before rising edge t leaves the chain after the falling edge of
 cycle t + n - 1, where n is the chain's length. Run 12 flushed every chain of
@@ -331,8 +336,8 @@ for a tile.
 =====================  ====================  ================================  =====
 Level                  Power                 Static IR drop (limit)            Run
 =====================  ====================  ================================  =====
-tm_tile                11.91 mW              0.352 %, 2.46 mV, VDD (0.7 %)     12
-tm_core                205.98 mW with tiles  1.20 %, 8.41 mV, VSS (1.7 %)      14
+tm_tile                12.43 mW              0.386 %, 2.70 mV, VSS (0.7 %)     16
+tm_core                209.53 mW with tiles  1.44 %, 10.11 mV, VSS (1.7 %)     16
 =====================  ====================  ================================  =====
 
 The drop at 1.25 times the workload's power is sign-off's solved drop of each
@@ -342,9 +347,9 @@ the sum of the VDD and VSS drops, against the 3 % of the specification.
 =========================================  ==========  ======  =====
 Level                                      VDD + VSS   Share   Run
 =========================================  ==========  ======  =====
-tm_tile                                    5.96 mV     0.85 %  12
-tm_core                                    19.86 mV    2.84 %  14
-Both levels at the worst tile              18.95 mV    2.71 %  14
+tm_tile                                    6.66 mV     0.95 %  16
+tm_core                                    22.65 mV    3.24 %  16
+Both levels at the worst tile              20.11 mV    2.87 %  16
 =========================================  ==========  ======  =====
 
 9 Floorplan constraints
@@ -414,30 +419,28 @@ checkout first, so that commit made all of them. ``make handoff-check``
 compares the folder with its manifest and fails on a changed, missing or
 unlisted file.
 
-The views of run 15 were made with ``make handoff HANDOFF_RUN=run-15`` in
-the checkout of commit f87c2d5, from its layouts. The folder holds 30 views
+The views of run 16 were made with ``make handoff HANDOFF_RUN=run-16`` in
+the checkout of commit 1daefaf, from its layouts. The folder holds 30 views
 of both levels, both GDS files are those that the levels' sign-off runs
 judged, and the check of the manifest found no problem. The manifest marks
-the tree as modified: the run's record, a comment change in the last
-layout stage and the rewritten picture of the routed top were not yet
-committed. The top's last stage swapped six cells' thresholds and found
-hold met on the extracted wires, so the top's netlist holds no buffers from
-it.
+the tree as modified, because the run's record, the documents and the
+pictures of the routed levels were not yet committed. The shift-mode SDC of
+each level carries the bound on ``scan_en``.
 
 11 Open items
 =============
 
-The items below are open at run 15. The first three are listed with their
+The items below are open at run 16. All three are listed with their
 figures in the project's pending list.
 
 - The top's sign-off fails M4 line-end spacing (M4.S.2) at the SRAMs' pin
-  edges, with 1,350 markers (run 15, as in run 14; 1,400 in run 13). Every
+  edges, with 1,344 markers (run 16; 1,350 in runs 14 and 15). Every
   one lies between a signal pin and an M4 supply rail of one SRAM, 24 nm
   apart as the kit's abstract draws them, with no design wire in the gap. The item is listed as
   the kit's, and it leaves the top open.
-- Scan-only wire is 4.95 % of the tile's routed wire (the enable 4.16 %, the
-  chains 0.79 %), against 4 %. The top's is 3.93 % (runs 14 and 15).
-- The flow's slack differs from sign-off's by 5.7 ps at SS on one hold end
-  of the 40 compared (``u_merge.out_valid_q`` from ``result_ready``), on
-  the pessimistic side: the flow's timer reads the path's gates as
-  switching on several inputs together. 1.3 ps at FF (run 15).
+- Scan-only wire is 4.92 % of the tile's routed wire (the enable 4.15 %, the
+  chains 0.77 %), against 4 %. The top's is 3.79 % (run 16).
+- The top's worst VDD and VSS drops at 1.25 times the workload's power add
+  up to 3.24 % against 3 % (22.65 mV, run 16), at a hot spot in the spine's
+  logic between the second and third SRAM pairs. The top and the worst tile
+  together give 2.87 %.

@@ -341,7 +341,7 @@ for hold, with 20 ps setup and 8 ps hold uncertainty and 5 % on-chip variation.
 Mode       core_clk    ring_clk   tck    Set-up
 =========  ==========  =========  =====  ==========================================
 func       666.67 ps   8 ns       20 ns  scan_en 0, test mode 0, BIST idle
-shift      10 ns       10 ns      20 ns  scan_en 1, test mode 1
+shift      10 ns       10 ns      20 ns  scan_en 1 and timed free, test mode 1
 capture    666.67 ps   8 ns       20 ns  scan_en 0, test mode 1, launch on capture
 bist       666.67 ps   8 ns       20 ns  scan_en 0, BIST owns the SRAMs
 =========  ==========  =========  =====  ==========================================
