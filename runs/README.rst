@@ -66,6 +66,10 @@ Run    Level     Stage        WNS (ps)  TNS (ns)  Hold      Overflow  DRC    Are
 14     tm_core   sign-off c   +6.3      0         +6.0      -         1,350  -           14-scan-ports-rebuild
 15     tm_core   route, ECOs  +6.8      0         +4.8      0         0      170,182     15-bist-mode-swaps
 15     tm_core   sign-off     +6.6      0         +6.0      -         1,350  -           15-bist-mode-swaps
+16     tm_tile   route, ECO   +3.3      0         +6.5      0         0      10,628      16-scan-enable-timing
+16     tm_tile   sign-off     +9.5      0         +5.9      -         0      10,569      16-scan-enable-timing
+16     tm_core   route, ECOs  +3.8      0         +2.5      0         0      169,777     16-scan-enable-timing
+16     tm_core   sign-off     +1.9      0         +2.4      -         1,344  -           16-scan-enable-timing
 =====  ========  ===========  ========  ========  ========  ========  =====  ==========  =====================
 
 Area is the synthesized cell area, or the placed design area with the SRAMs and
