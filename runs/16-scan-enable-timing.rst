@@ -131,6 +131,9 @@ The router reported no violation at either level.
 .. image:: ../doc/img/tm_core_routed.png
    :alt: routed tm_core of run 16 with eight tiles and the SRAM row
 
+.. image:: ../doc/img/tm_tile_routed.png
+   :alt: routed tm_tile of run 16
+
 
 4 Sign-off
 ==========
